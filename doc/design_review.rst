@@ -1,0 +1,116 @@
+Elias-ACS design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a failing case. A second reading of the plan against the
+requirements added four more cases (R2-1 to R2-4). The plan and the
+Elias-ACS specification were corrected for every finding. The last column
+names the test or run that covers it. Testbench runs are ``+test=NAME`` of
+``elias_acs_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one multiplier a sweep takes about 1,070 cycles, so S = 8 and
+       K = 255 on both channels need 4.38 M cycles per slot against 2.67 M,
+       and capture overwrites a half that is still being swept.
+     - serious
+     - K is bounded at 127 with one multiplier and 255 with two, and
+       dispatch clamps larger fields. The sequencer abandons a job when its
+       half starts to be rewritten and counts the sources. The 540-cycle
+       sweep limit applies to two multipliers.
+     - ``largest`` (both builds, outside the signed-off runs because of
+       its length), ``clamp``, ``abandon``
+   * - DR-2
+     - A reset of one FIFO side alone leaves the other pointer standing, so
+       after release about 11 consumed beats are replayed with their old
+       configuration and slot flags.
+     - serious
+     - Either reset empties both sides through a flush handshake between the
+       domains, and ``s_axis_tready`` stays low until it completes. Each
+       reset's minimum length is given.
+     - ``reset_cap``, ``reset_core``, ``reset_both``
+   * - DR-3
+     - Two 685 x 385 um SRAMs in an 875 x 1135 um core leave a band of
+       318,700 um2, which 240,000 um2 of cells fill to 75% before the clock
+       tree and repair.
+     - serious
+     - Halos count as blocked area, the core grows to 900 x 1170 um with
+       107 um strips west and east of the SRAMs, and the die to about
+       1235 x 4940 um.
+     - first placement of ``acs_pair`` with the floorplan check
+   * - DR-4
+     - A cap reset between the two beats of a slot's first instant drops the
+       start flag and capture counts past 512. After a core reset mid-slot
+       the sequencer sweeps unwritten words and X reaches the weights.
+     - moderate
+     - Capture and covariance ignore instants until a start flag, a half is
+       complete only with exactly 512 instants from a flag, short and long
+       slots are discarded and counted, and only complete halves are swept.
+     - ``framing``, ``reset_core``, four-state simulation ``tb/xcheck.sh``
+   * - DR-5
+     - The 13-cycle loop gives D = 16 with two multipliers and 8 with one, so
+       a model with one D fails one build.
+     - moderate
+     - D is a constant of the model for each value of ``LANE_MULTS``, and
+       with one multiplier the update lands on an update cycle.
+     - every exact comparison in both builds; the loop latency script
+   * - DR-6
+     - An instant's read-modify-write holds the covariance port for 74
+       cycles while a column read asks for it.
+     - moderate
+     - The read-modify-write has priority and the column read waits, at most
+       148 cycles.
+     - ``seed_collide``
+   * - DR-7
+     - Three words of an eight-word message are out when ``core_rst_n`` is
+       asserted, and the next message's TLAST closes an 11-word frame.
+     - moderate
+     - Every message starts with a header word that holds its length and is
+       marked by ``m_axis_tuser`` (R2-2).
+     - ``reset_core``
+   * - DR-8
+     - Sign-off's utilisation_pct counts the macros and reads about 78%
+       against the 52% of the requirement.
+     - moderate
+     - 52% is the project's own figure, measured by its floorplan check.
+       utilisation_pct is reported, not held to 52%.
+     - floorplan check in CI, seen to fail once
+   * - R2-1
+     - Either reset asynchronously cleared registers of the other, running
+       domain, inside its setup window, and ``core_rst_n`` lowered
+       ``s_axis_tready`` at any point of the ``cap_clk`` period.
+     - serious
+     - No reset reaches the other domain's registers. The write side lowers
+       ``s_axis_tready`` in ``cap_clk`` first, and the read side is cleared
+       only after it sees the flush request through a synchronizer.
+     - ``reset_cap``, ``reset_core``, ``reset_both``
+   * - R2-2
+     - A message cut by a core reset joins the next one, and with some
+       lengths the joined frame passes the receiver's length check.
+     - moderate
+     - ``m_axis_tuser`` marks the header word, under the same output budget,
+       and a receiver discards an unfinished message at a new header.
+     - ``reset_core``
+   * - R2-3
+     - It was not defined whether a configuration received during slot n
+       applies to the sweeps of slot n or of slot n+1.
+     - moderate
+     - Each slot keeps the configuration in force at its start flag, and
+       its job uses that copy for all sweeps.
+     - ``config_mid``
+   * - R2-4
+     - A message dropped because the queue is full was entered in the
+       duplicate table, so a later copy of it was suppressed.
+     - moderate
+     - A key is entered only when its message is written. A message that
+       does not fit is dropped and counted.
+     - ``backpressure``

@@ -1,0 +1,676 @@
+Elias-ACS specification
+=======================
+
+Elias-ACS separates colliding AIS transmissions received on eight antennas.
+Samples of both AIS channels (two samples per bit, 19.2 ksps) are written
+into slot memories. A constant-modulus beamformer is swept over each stored
+slot once per source, and each resulting beam is demodulated and decoded into
+messages. The block is built in IHP SG13G2 at 100 MHz. It has two levels: the
+top ``elias_acs`` and the partition ``acs_pair``, which is placed four times
+(``u_pair0`` to ``u_pair3`` from west to east, one per antenna pair).
+
+The ports, stream formats and message format are given in the interface
+specification (Elias-ACS interface). Chip-level use is described in the
+integration notes (Elias-ACS integration notes). The review of this plan is
+kept in the design review table (Elias-ACS design review).
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``elias_acs``
+     - top level
+     - ingress, dispatch, covariance, sequencer, combiner, re-detector,
+       message queue; ``u_covar_mem`` and ``u_msg_mem``
+   * - ``acs_pair``
+     - hardened partition
+     - station, capture, lane; ``u_slot_mem0`` and ``u_slot_mem1``;
+       ``u_pairk`` holds antennas 2k and 2k+1
+   * - ``core_clk``
+     - clock, 100 MHz (10.000 ns)
+     - every unit except the ingress write side, both levels
+   * - ``cap_clk``
+     - clock, 24.576 MHz (40.690 ns)
+     - ingress write side only; asynchronous to ``core_clk``
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 25 MHz (40.000 ns)
+
+``scan_mode`` bypasses the reset synchronizers and holds every clock gate
+open. Scan chains never mix clocks, so the ingress write side has a chain of
+its own.
+
+The only crossings between the clocks are inside the ingress: the Gray write
+and read pointers, the flush request and acknowledge of the reset handshake,
+and each reset into the other domain. All of them pass through two-stage
+synchronizers (``acs_sync``).
+
+Data flow
+---------
+
+Samples enter on ``s_axis_*``. A sample instant of one channel is two beats
+of four antennas each. Configuration beats travel in the same stream. The
+ingress writes beats into an eight-entry asynchronous FIFO, and everything
+behind it runs on ``core_clk``.
+
+Dispatch assembles instants, keeps the pending configuration of each channel
+and frames slots. For every instant that belongs to a slot it sends four
+sample commands (one per partition) on the command bus and hands the instant
+to covariance. Covariance accumulates R = sum x x^H (36 entries, upper
+triangle) for the current slot of each channel in ``u_covar_mem``.
+
+A slot is complete when exactly 512 instants have arrived between its start
+flag and the next start flag of the same channel. The sequencer then takes
+the slot as a job. For each source s (0 to S-1) it reads column s of the
+slot's covariance, normalizes it into eight weight seeds, sends them on the
+command bus, runs K update sweeps and one final pass over the slot's 512
+samples. The combiner adds the four partial sums of each sample, computes the
+modulus error and sends it back on the error bus, and passes the beam of a
+final pass to the re-detector. The re-detector demodulates and decodes the
+beam and writes each new valid message into the message queue, which sends
+it on ``m_axis_*``.
+
+Every partition registers the command and error buses once in its station
+and forwards them east. Capture writes the pair's samples into the slot
+memory of their channel (port A). The lane reads port B during a sweep,
+forms the partial sum, holds the samples in a delay line until their error
+arrives, and updates the weights.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each channel has a pending configuration, written by configuration beats of
+that channel. At a slot start flag the pending configuration is copied into
+the new slot's record. A job carries the record of its slot, and the
+sequencer and combiner use that copy for all sweeps of the job. A
+configuration beat therefore takes effect with the first slot whose start
+flag follows it.
+
+.. list-table:: Configuration fields and their bounds
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Range used
+     - Reset value
+   * - step size ``mu``
+     - 16
+     - 0 to 65535
+     - 64
+   * - target modulus ``r2``
+     - 16
+     - 0 to 65535
+     - 4096
+   * - sources S
+     - 4
+     - 1 to 8; 0 reads as 1, 9 to 15 as 8
+     - 2
+   * - update sweeps K
+     - 8
+     - 1 to ``KMAX``; 0 reads as 1, larger values as ``KMAX``
+     - 4
+
+``KMAX`` is 255 with ``LANE_MULTS`` = 2 and 127 with ``LANE_MULTS`` = 1.
+
+Slot framing
+~~~~~~~~~~~~
+
+Each channel has a slot counter (12 bits, from 0 at the first start flag
+after a core reset), a slot half (the slot counter's low bit) and an instant
+index. After a core reset, instants of a channel are ignored until its first
+start flag. The instant that carries a start flag is index 0 of a new slot.
+Instants 0 to 511 are written into the slot memory half and accumulated into
+the covariance buffer of the slot's parity. A 513th instant without a flag
+marks the slot long, and it and later instants of the slot are neither
+written nor accumulated. At the next start flag the finished slot becomes a
+job if it had exactly 512 instants. Otherwise it is discarded and counted.
+
+A half of the slot memory, and the covariance buffer of the same parity, are
+rewritten from the start flag of slot n+2. At that flag the sequencer
+abandons any job of slot n of the same channel, active or waiting. A job
+that is waiting is dropped with all its sources counted as abandoned. An
+active job finishes the sweep in progress. Its sources whose final pass has
+not started are counted as abandoned, and its end is reported as usual.
+Samples that a sweep reads while capture rewrites the same words may come
+from either slot.
+
+Jobs and sweeps
+~~~~~~~~~~~~~~~
+
+The sequencer holds one waiting job per channel and runs one job at a time,
+in the order in which the jobs became complete. For source s of a job:
+
+1. It reads the eight entries of column s from ``u_covar_mem`` when the port
+   is free.
+2. It normalizes them into seeds and issues eight seed commands (antenna 0
+   to 7).
+3. It issues K update sweeps and then one final pass. Each sweep command is
+   followed by ``P`` cycles before the next command of the sequencer.
+4. After the final pass of source S-1, or after an abandoned sweep, it
+   reports the end of the job to the re-detector.
+
+``P`` is 528 cycles with ``LANE_MULTS`` = 2 and 1040 with ``LANE_MULTS`` =
+1, which is the time from a sweep command to the last weight update in
+``u_pair3`` plus one cycle (see Sweep schedule). A sweep start in the bench
+figure ``sweep_cycles`` therefore reads 528, within the limit of 540.
+
+The worst case per slot, both channels at S = 8 and K = ``KMAX``, is
+2 x 8 x 256 x 528 = 2.16 M cycles with two multipliers and
+2 x 8 x 128 x 1040 = 2.13 M cycles with one, plus about 300 cycles per source
+for the column read and seeds, against 2.67 M cycles in a slot of 26.67 ms.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity), ``sat_N`` clamps to
+the range of an N-bit signed number, and products are exact. The reference
+model and the RTL compute exactly the same values.
+
+Covariance
+~~~~~~~~~~
+
+For an instant with samples x_a = (xr_a, xi_a), a = 0 to 7, each entry
+(a, b) with a <= b is updated by
+
+* re += xr_a * xr_b + xi_a * xi_b
+* im += xi_a * xr_b - xr_a * xi_b
+
+which is x_a conj(x_b). Both parts are 32 bits. The instant with the start
+flag writes its products without the old value, which clears the buffer. The
+entry index is ``a*8 - a*(a-1)/2 + (b - a)`` (0 to 35), and the word address
+in ``u_covar_mem`` is ``{channel, half, index[5:0]}``. Bits 31:0 of a word
+hold re and bits 63:32 hold im.
+
+Seeds
+~~~~~
+
+Column s gives c_a = R[a][s] for a <= s and conj(R[s][a]) for a > s, eight
+complex values of 32 bits. Let M be the largest of the sixteen values
+``(v >= 0) ? v : ~v`` and h the position of its highest set bit (0 for M =
+0). The seed of antenna a is ``c_a >>> (h - 13)`` when h >= 13 and
+``c_a << (13 - h)`` otherwise, taken as 16 bits, which cannot overflow.
+
+Lane
+~~~~
+
+Each antenna has a weight accumulator A = (Ar, Ai) of 24 bits. A seed sets
+A = seed << 8. The weight used in the products is w = A >>> 8 (16 bits).
+For sample n the partial sum of the pair is
+
+* sr = sum over the two antennas of (wr * xr + wi * xi)
+* si = sum over the two antennas of (wr * xi - wi * xr)
+* p = (sr >>> 6, si >>> 6), 20 bits each, which cannot overflow.
+
+This is w^H x. When the error e = (er, ei) of sample n arrives, each antenna
+computes u = x conj(e), that is ur = xr * er + xi * ei and
+ui = xi * er - xr * ei, and sets A = sat_24(A - (u >>> 2)) for both parts.
+
+Combiner
+~~~~~~~~
+
+* y = p0 + p1 + p2 + p3 (22 bits each)
+* v = (sat_16(yr >>> 6), sat_16(yi >>> 6))
+* m = (vr * vr + vi * vi) >> 8 (unsigned)
+* d = sat_16(m - r2)
+* g = sat_16((d * mu) >>> 16)
+* e = (sat_16((vr * g) >>> 8), sat_16((vi * g) >>> 8))
+
+In an update sweep e is sent on the error bus. In a final pass v is sent to
+the re-detector and no error is sent.
+
+Update delay
+~~~~~~~~~~~~
+
+The weight used for sample n includes the updates of all samples up to
+n - D, where D is 16 with ``LANE_MULTS`` = 2 and 8 with ``LANE_MULTS`` = 1.
+Updates of the last D samples of a sweep land before the next sweep reads
+its first weight, so every sweep starts from the weights after all 512
+updates of the previous one.
+
+Re-detector
+~~~~~~~~~~~
+
+For n >= 2 of a final pass, q[n] = vi[n] * vr[n-2] - vr[n] * vi[n-2] and the
+level is l[n] = 1 when q[n] > 0, else 0. For n >= 4 the NRZI-decoded bit is
+b[n] = 1 when l[n] = l[n-2], else 0. Phase 0 decodes the bits of even n and
+phase 1 those of odd n, each in increasing n.
+
+Each phase runs its own HDLC receiver on its bit stream with a count of
+consecutive ones:
+
+* A 1 when the count is below 5 is a data bit. The sixth 1 is not a data
+  bit. A 1 after six ones is an abort: the frame is discarded and the
+  receiver hunts for a flag.
+* A 0 after exactly five ones is a stuffed bit and is dropped. A 0 after
+  six ones is a flag. Any other 0 is a data bit.
+* At a flag, an open frame is closed, and a new frame is opened. The last
+  six data bits before a flag (its leading 0 and five ones) belong to the
+  flag and are not part of the frame.
+* While hunting, data bits are ignored.
+
+A closed frame is valid when its length L in bits is a multiple of 8 between
+32 and 240 and its CRC-16 (X.25: polynomial 0x1021 reflected, initial value
+0xFFFF, bits in order of arrival) leaves the residue 0xF0B8. A frame that
+exceeds 240 bits is discarded and the receiver hunts. The payload is the
+first L - 16 bits, packed least significant bit first into bytes. The last
+two bytes (the FCS) are the duplicate key with the payload length.
+
+Messages
+~~~~~~~~
+
+A valid frame becomes a message. Messages of a job are offered to the
+message writer in the order of the sample index at which their closing flag
+ends. A message whose key (payload length and FCS) equals the key of a
+message already written to the queue in the same job is suppressed. A
+message that does not fit whole in the queue is dropped and counted, and its
+key is not entered, so a later copy can still be written. The key table has
+16 entries; once it is full, later messages of the job are written without
+the check. At the end of a job a status message is written, and the table is
+cleared.
+
+Sweep schedule and loop latency
+-------------------------------
+
+The command and error buses form a forward chain. The top launches them into
+``u_pair0``, and every station registers them once and drives them east. With
+the sweep command in the top's launch register at cycle T, the registers of
+``u_pairk`` for sample n are as follows (``LANE_MULTS`` = 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle
+   * - station (sweep command)
+     - T + k + 1
+   * - port B address of sample n
+     - T + k + 2 + n
+   * - slot memory read register x[n]
+     - T + k + 4 + n
+   * - product register
+     - T + k + 5 + n
+   * - sum register
+     - T + k + 6 + n
+   * - partial-sum launch register
+     - T + k + 7 + n
+   * - top capture register of pair k
+     - T + k + 8 + n
+   * - alignment output (pairs 0 to 2 delayed by 3, 2, 1)
+     - T + 11 + n
+   * - combiner stages 1 to 5 (error launch register)
+     - T + 12 + n to T + 16 + n
+   * - station (error of sample n)
+     - T + k + 17 + n
+   * - update product register
+     - T + k + 18 + n
+   * - update delta register
+     - T + k + 19 + n
+   * - weight accumulator holds the update
+     - T + k + 20 + n
+
+The loop from partial-sum launch to weight update is therefore 13 cycles for
+every instance: 4 + R + c + u with a return latency R = 1, a combiner depth
+c = 5 and an update depth u = 3, against the limit of 16. The weight read
+for sample m is the accumulator during cycle T + k + 4 + m, which includes
+the update of sample n from m = n + 16 on (D = 16). The last update of
+``u_pair3`` lands at T + 534, and the next sweep reads its first weight in
+``u_pair3`` at T' + 7, so P = 528 leaves one cycle.
+
+With ``LANE_MULTS`` = 1 a sample is read every second cycle (the read
+register of sample n is at T + k + 4 + 2n), and each antenna's multiplier
+takes beam operands in the cycles of that parity and update operands in the
+other. The error of sample n reaches the station at T + k + 17 + 2n, which is
+an update cycle, so the loop stays 13 cycles and D is 8. The last update of
+``u_pair3`` lands at T + 1045, and P = 1040.
+
+An extra station on any return bus adds one cycle to every loop and is
+absorbed by the alignment.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each domain releases
+its own reset through a reset synchronizer (``acs_reset_sync``), and each
+partition has its own. In ``scan_mode`` the synchronizers are bypassed.
+
+``cap_rst_n`` resets the ingress write side. ``core_rst_n`` resets every
+``core_clk`` register of the top and the partitions, except the read side of
+the ingress FIFO and the instant being assembled in dispatch. Neither reset
+reaches the other domain's registers directly. Instead, the FIFO is emptied
+by a handshake:
+
+1. The write side raises a flush request while ``cap_rst_n`` is asserted or
+   while it sees ``core_rst_n`` asserted through its own synchronizer. The
+   request lowers ``s_axis_tready`` (a ``cap_clk`` register) and clears the
+   write pointer.
+2. The read side sees the request through a synchronizer, clears the read
+   pointer and the instant being assembled, and acknowledges.
+3. The write side drops the request once both resets are released and the
+   acknowledge is seen. ``s_axis_tready`` can rise in the next cycle.
+
+A core reset therefore first lowers ``s_axis_tready`` in ``cap_clk`` and only
+then clears the core side of the FIFO. No beat is accepted while the write
+side or the read side is being cleared, and no beat accepted before the
+request is replayed after it.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Ports while asserted
+   * - ``cap_rst_n``
+     - ingress FIFO (both sides, by the handshake), the instant being
+       assembled
+     - configuration, slot framing, covariance, jobs, weights, queue
+     - ``s_axis_tready`` = 0
+   * - ``core_rst_n``
+     - every core register of both levels, the ingress FIFO (both sides, by
+       the handshake), the message queue
+     - nothing
+     - ``s_axis_tready`` = 0 from at most 3 ``cap_clk`` cycles after the
+       assertion, ``m_axis_tvalid`` = 0
+
+A beat accepted before ``cap_rst_n`` is asserted may be lost with the FIFO,
+and so may a beat accepted in the three ``cap_clk`` cycles after
+``core_rst_n`` is asserted. After a cap reset alone, dispatch waits for the
+next start flag of each channel, because the slot in progress lost an
+unknown number of instants. A message cut off by a core reset is not
+completed. The next message begins with a header word marked by
+``m_axis_tuser``, so a receiver discards the unfinished one.
+
+Minimum lengths. Both clocks must run while either reset is asserted. Each
+reset must stay asserted for at least 4 ``cap_clk`` cycles (163 ns, 17
+``core_clk`` cycles), which covers the two-stage synchronizer of the other
+domain with a cycle of margin and the reset synchronizers of the partitions.
+Releases may come in any order. ``s_axis_tready`` rises at most 12
+``cap_clk`` cycles after the later release. The top issues no command to the
+partitions until 8 cycles after its own release, because the partitions'
+synchronizers may release one cycle apart.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Use
+   * - ``u_slot_mem0``, ``u_slot_mem1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - ``acs_pair``
+     - channel 0 and 1; address ``{half, index[8:0]}``; word = I and Q of
+       antenna 2k (bits 15:0) and 2k+1 (bits 31:16); port A writes, port B
+       reads
+   * - ``u_covar_mem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``elias_acs``
+     - 2 channels x 2 slots x 36 entries; read-modify-write, 74 cycles per
+       instant
+   * - ``u_msg_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``elias_acs``
+     - message queue; port A writes, port B reads
+
+Every macro sits behind a wrapper (``acs_slot_mem``, ``acs_covar_mem``,
+``acs_msg_mem``) with its BIST pins held inactive, its bit masks all ones,
+and A_DLY and B_DLY tied to 1. Clock-to-output at the slow corner is 7.4 to
+7.55 ns for the 1024x32 and 5.2 to 5.4 ns for the others, so read data goes
+straight into a register beside the pin. A port is enabled only in the cycles
+in which it is accessed.
+
+``u_covar_mem`` has one port. The read-modify-write of an instant holds it
+for 74 cycles (36 reads and 36 writes on alternate cycles, and the read
+latency), and has priority. The sequencer reads a column entry only in a
+cycle in which no read-modify-write holds the port, so it waits at most 148
+cycles when instants of both channels arrive together.
+
+Clocks and power
+----------------
+
+``core_clk`` has a root clock gate (``acs_clock_gate``, an sg13g2_slgcp_1)
+for the lane of each partition and one for the top's engine (sequencer,
+combiner, re-detector and message writer). Station, capture, dispatch,
+covariance, ingress, the job records and the message queue's output side are
+outside those gates. Each gate's enable comes from registers outside it. The
+lane gate is open from a seed or sweep command until its last update, and the
+engine gate while a job waits or runs and until the writer is idle. Register
+banks with a load enable get clock gates from synthesis.
+
+Idle means capture and covariance running on both channels while the lanes
+and the re-detector wait. The idle standard-cell power must be at most 15% of
+the full-load power at each level.
+
+Floorplan
+---------
+
+Partition. The core is a rectangle 900 um wide and 1170 um tall (aspect
+1.3). ``u_slot_mem0`` (685.49 x 385.37 um) sits centred against the north
+edge in R0 and ``u_slot_mem1`` centred against the south edge in MX, so both
+pin edges face a central band 399 um tall. Each macro has a 20 um keep-out
+halo. Strips 107 um wide remain at the west and east edges beside the
+macros. The band holds capture and the lane, the west strip the station
+inputs and the partial-sum launch, and the east strip the chain outputs. All
+partition pins are on the west and east edges, the outputs to the east at
+the same heights as their inputs to the west. The partition routes on Metal1
+to Metal5 and TopMetal1 and leaves TopMetal2 to the top.
+
+Utilization is the standard-cell area over the core area left free by the
+macros and their halos, 52% at placement. It is measured by the project's
+floorplan check. Sign-off's utilisation_pct counts the macros too and reads
+about 78% for the same layout.
+
+Top. The die is about 1235 um tall and 4940 um wide. From west to east it
+holds the top region, ``u_pair0``, ``u_pair1``, ``u_pair2`` and ``u_pair3``,
+all in R0, with 40 um channels between neighbours and between the top region
+and ``u_pair0``. In the top region the ingress and message queue sit by the
+west pins, ``u_covar_mem`` along the north edge and ``u_msg_mem`` along the
+south edge with their pins facing inward, and the combiner and sequencer at
+the east side next to ``u_pair0``.
+
+Power grid. The partition has Metal1 rails, Metal5 stripes crossing the
+SRAMs' Metal4 supply pins, and TopMetal1 stripes that are its supply pins.
+The top adds TopMetal2 stripes across the whole die that connect to every
+TopMetal1 stripe below. The static IR-drop limit of 3% is split as 1.5% in
+the partition and 1.5% at the top.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+an uncertainty of 3% of the period, hold at the slow and fast corners with
+50 ps. Top port budgets count from the mean clock arrival at the registers.
+
+The partition's port budgets follow from the chain. Command and error
+outputs leave a station register at the east edge and enter the next
+partition's station register through a 40 um channel, and the partial sum
+leaves a launch register at the west edge for a capture register beside the
+combiner, up to 3.8 mm away on TopMetal2.
+
+.. list-table:: Partition port budgets (``func``, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left for the other side
+   * - ``cmd_in_*``, ``err_in_*``
+     - 4.0 ns input delay
+     - 4.0 ns from the upstream register to the pin
+   * - ``cmd_out_*``, ``err_out_*``
+     - 6.0 ns output delay
+     - 6.0 ns from the pin to the downstream register
+   * - ``psum_*``
+     - 7.0 ns output delay
+     - 7.0 ns of TopMetal2 wire, repeaters and setup
+   * - ``pair_id``
+     - static, tied at the top
+     -
+
+Top units
+---------
+
+The top's units and the signals between them are listed below. All are on
+``core_clk`` except the ingress write side. ``eng_clk`` is the output of the
+engine's root clock gate, and ``rst_n`` is the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``acs_ingress``
+     - ``cap_clk``, ``core_clk``
+     - AXI4-Stream sink, eight-entry FIFO with Gray pointers, flush handshake
+   * - ``acs_dispatch``
+     - ``core_clk``
+     - instant assembly, pending configuration, slot framing, sample commands
+   * - ``acs_covariance``
+     - ``core_clk``
+     - read-modify-write of ``u_covar_mem``, column reads for the sequencer
+   * - ``acs_job_table``
+     - ``core_clk``
+     - one waiting job per channel, abandon of waiting jobs
+   * - ``acs_cmd_launch``
+     - ``core_clk``
+     - command bus arbitration and launch register, quiet after reset
+   * - ``acs_sequencer``
+     - ``eng_clk``
+     - column read, normalization, seeds, sweeps, job end
+   * - ``acs_combiner``
+     - ``eng_clk``
+     - partial-sum capture and alignment, error, error launch, beam
+   * - ``acs_redetector``
+     - ``eng_clk``
+     - differential detection, two HDLC receivers, duplicate table, message
+       writer
+   * - ``acs_status_counts``
+     - ``core_clk``
+     - the four status counts
+   * - ``acs_msg_queue``
+     - ``core_clk``
+     - ``u_msg_mem`` write and read pointers, output register stage
+
+.. list-table:: Signals between the top units
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``beat_valid``, ``beat_ready``, ``beat_data[63:0]``,
+       ``beat_user[2:0]``, ``beat_last``
+     - ingress
+     - dispatch
+     - FIFO output, popped when both are 1
+   * - ``flush``
+     - ingress
+     - dispatch
+     - the read side is being cleared; discard a held first beat
+   * - ``inst_valid``, ``inst_ready``, ``inst_data[127:0]``,
+       ``inst_channel``, ``inst_half``, ``inst_first``
+     - dispatch
+     - covariance
+     - one instant (antenna j in bits 16j+15:16j), first instant of a slot
+   * - ``samp_valid``, ``samp_ready``, ``samp_op[2:0]``,
+       ``samp_addr[11:0]``, ``samp_data[31:0]``
+     - dispatch
+     - command launch
+     - sample write commands
+   * - ``slot_start``, ``slot_start_channel``, ``slot_start_half``
+     - dispatch
+     - job table, sequencer
+     - a start flag; the half named is rewritten from now on
+   * - ``slot_done``, ``slot_done_channel``, ``slot_done_half``,
+       ``slot_done_number[11:0]``, ``slot_done_mu[15:0]``,
+       ``slot_done_r2[15:0]``, ``slot_done_sources[3:0]``,
+       ``slot_done_sweeps[7:0]``
+     - dispatch
+     - job table
+     - a complete slot with its configuration, sources and sweeps already
+       clamped
+   * - ``job_valid``, ``job_take``, ``job_channel``, ``job_half``,
+       ``job_number[11:0]``, ``job_mu``, ``job_r2``, ``job_sources``,
+       ``job_sweeps``
+     - job table
+     - sequencer
+     - the oldest waiting job; ``job_take`` removes it
+   * - ``col_req``, ``col_channel``, ``col_half``, ``col_source[2:0]``
+     - sequencer
+     - covariance
+     - read column s (a one-cycle request)
+   * - ``col_valid``, ``col_antenna[2:0]``, ``col_re[31:0]``,
+       ``col_im[31:0]``, ``col_done``
+     - covariance
+     - sequencer
+     - one column entry c_a a cycle, already conjugated; ``col_done`` with
+       the last
+   * - ``seq_valid``, ``seq_ready``, ``seq_op[2:0]``, ``seq_addr[11:0]``,
+       ``seq_data[31:0]``
+     - sequencer
+     - command launch
+     - seed and sweep commands; they win over sample commands
+   * - ``sweep_issue``, ``sweep_update``, ``sweep_mu``, ``sweep_r2``,
+       ``sweep_channel``, ``sweep_number[11:0]``, ``sweep_source[2:0]``
+     - sequencer
+     - combiner
+     - a sweep command has been launched, with the job's values
+   * - ``beam_valid``, ``beam_i[15:0]``, ``beam_q[15:0]``, ``beam_first``,
+       ``beam_last``, ``beam_channel``, ``beam_number[11:0]``,
+       ``beam_source[2:0]``
+     - combiner
+     - re-detector
+     - v of a final pass, one sample a cycle at most
+   * - ``job_end``, ``job_end_channel``, ``job_end_number[11:0]``
+     - sequencer
+     - re-detector
+     - the job has ended; write its status message after its messages
+   * - ``ev_discard``, ``ev_malformed``
+     - dispatch
+     - status counts
+     - one-cycle events
+   * - ``ev_abandon_a``, ``ev_abandon_count_a[3:0]``
+     - job table
+     - status counts
+     - sources of a waiting job that was dropped
+   * - ``ev_abandon_b``, ``ev_abandon_count_b[3:0]``
+     - sequencer
+     - status counts
+     - sources of the active job that were abandoned
+   * - ``ev_dropped``, ``counts[31:0]``, ``counts_clear``
+     - re-detector
+     - status counts
+     - a dropped message; the status word; clear after it is written
+   * - ``push_valid``, ``push_data[31:0]``, ``push_first``, ``push_last``,
+       ``room[8:0]``
+     - re-detector
+     - message queue
+     - message words, committed at ``push_last``; free words
+   * - ``eng_busy``
+     - sequencer, re-detector
+     - engine gate
+     - work in progress
+
+The engine gate is open when ``job_valid`` or either ``eng_busy`` is 1. The
+partitions' psum outputs are captured by the combiner and the error launch
+register drives ``err_in_*`` of ``u_pair0``. The command launch register
+drives ``cmd_in_*`` of ``u_pair0``.
+
+RTL
+---
+
+The RTL is SystemVerilog, one module per file. The sizing parameter
+``LANE_MULTS`` (1 or 2, default 2) is a parameter of ``acs_pair`` and of the
+top and selects the lane's multiplier count, ``P``, D and ``KMAX``.
