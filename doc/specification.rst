@@ -146,7 +146,9 @@ Jobs and sweeps
 ~~~~~~~~~~~~~~~
 
 The sequencer holds one waiting job per channel and runs one job at a time,
-in the order in which the jobs became complete. For source s of a job:
+in the order in which the jobs became complete. At a start flag dispatch
+reports the finished slot (``slot_done`` or a discard) one cycle before the
+start of the new one (``slot_start``). For source s of a job:
 
 1. It reads the eight entries of column s from ``u_covar_mem`` when the port
    is free.
@@ -251,7 +253,8 @@ consecutive ones:
   bit. A 1 after six ones is an abort: the frame is discarded and the
   receiver hunts for a flag.
 * A 0 after exactly five ones is a stuffed bit and is dropped. A 0 after
-  six ones is a flag. Any other 0 is a data bit.
+  exactly six ones is a flag. Any other 0 is a data bit, which is ignored
+  after an abort because the receiver is hunting.
 * At a flag, an open frame is closed, and a new frame is opened. The last
   six data bits before a flag (its leading 0 and five ones) belong to the
   flag and are not part of the frame.
@@ -272,7 +275,9 @@ message writer in the order of the sample index at which their closing flag
 ends. A message whose key (payload length and FCS) equals the key of a
 message already written to the queue in the same job is suppressed. A
 message that does not fit whole in the queue is dropped and counted, and its
-key is not entered, so a later copy can still be written. The key table has
+key is not entered, so a later copy can still be written. The queue holds
+256 words: a message fits when the words written and not yet sent on
+``m_axis`` plus its own words come to 256 or fewer. The key table has
 16 entries; once it is full, later messages of the job are written without
 the check. At the end of a job a status message is written, and the table is
 cleared.
@@ -383,15 +388,15 @@ request is replayed after it.
 
 A beat accepted before ``cap_rst_n`` is asserted may be lost with the FIFO,
 and so may a beat accepted in the three ``cap_clk`` cycles after
-``core_rst_n`` is asserted. After a cap reset alone, dispatch waits for the
-next start flag of each channel, because the slot in progress lost an
-unknown number of instants. A message cut off by a core reset is not
+``core_rst_n`` is asserted. After a cap reset alone, dispatch ignores
+instants until the next start flag of each channel. The slot in progress
+keeps its count, so it is discarded at that flag unless no instant was lost. A message cut off by a core reset is not
 completed. The next message begins with a header word marked by
 ``m_axis_tuser``, so a receiver discards the unfinished one.
 
 Minimum lengths. Both clocks must run while either reset is asserted. Each
-reset must stay asserted for at least 4 ``cap_clk`` cycles (163 ns, 17
-``core_clk`` cycles), which covers the two-stage synchronizer of the other
+reset must stay asserted for at least 4 ``cap_clk`` cycles (163 ns, more
+than 16 ``core_clk`` cycles), which covers the two-stage synchronizer of the other
 domain with a cycle of margin and the reset synchronizers of the partitions.
 Releases may come in any order. ``s_axis_tready`` rises at most 12
 ``cap_clk`` cycles after the later release. The top issues no command to the
@@ -432,8 +437,8 @@ straight into a register beside the pin. A port is enabled only in the cycles
 in which it is accessed.
 
 ``u_covar_mem`` has one port. The read-modify-write of an instant holds it
-for 74 cycles (36 reads and 36 writes on alternate cycles, and the read
-latency), and has priority. The sequencer reads a column entry only in a
+for 74 cycles (reads at steps 0, 2 to 70 and writes at steps 3, 5 to 73),
+and has priority. The instant that carries a start flag skips the reads. The sequencer reads a column entry only in a
 cycle in which no read-modify-write holds the port, so it waits at most 148
 cycles when instants of both channels arrive together.
 
@@ -443,11 +448,24 @@ Clocks and power
 ``core_clk`` has a root clock gate (``acs_clock_gate``, an sg13g2_slgcp_1)
 for the lane of each partition and one for the top's engine (sequencer,
 combiner, re-detector and message writer). Station, capture, dispatch,
-covariance, ingress, the job records and the message queue's output side are
-outside those gates. Each gate's enable comes from registers outside it. The
-lane gate is open from a seed or sweep command until its last update, and the
-engine gate while a job waits or runs and until the writer is idle. Register
-banks with a load enable get clock gates from synthesis.
+covariance, ingress, the job records, the status counts and the message
+queue are outside those gates. Register banks with a load enable get clock
+gates from synthesis.
+
+The lane gate opens while the station holds a sweep, a seed for its pair or
+a valid error, and stays open while a hold counter in ``acs_pair`` (outside
+the gate) runs down. A sweep loads the counter with 529 (1040 with
+``LANE_MULTS`` = 1), which covers the edge that loads the last update. An
+error alone raises it to at least 2. Port A of each slot memory runs on the
+ungated clock and port B on the lane clock, so the read launch, the port B
+registers and the read registers share one gated tree.
+
+The engine gate is open while the job table holds a job or the sequencer or
+re-detector is busy. The two busy flags are registers inside the gate. This
+is safe because each flag stays set until its own work is done, and new work
+reaches the engine only from the job table, whose flag opens the gate first.
+The sequencer takes a job in the cycle it sees it, so the enable is not
+registered.
 
 Idle means capture and covariance running on both channels while the lanes
 and the re-detector wait. The idle standard-cell power must be at most 15% of

@@ -1,5 +1,5 @@
 module acs_pair #(
-  parameter int LANE_MULTS = 2
+  parameter int LANE_MULTS = acs_config_pkg::LANE_MULTS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

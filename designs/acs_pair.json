@@ -1,0 +1,92 @@
+{
+  "top": "acs_pair",
+  "files": [
+    "rtl/common/acs_config_pkg.sv",
+    "rtl/common/acs_sync.sv",
+    "rtl/common/acs_reset_sync.sv",
+    "rtl/common/acs_clock_gate.sv",
+    "rtl/pair/acs_slot_mem.sv",
+    "rtl/pair/acs_station.sv",
+    "rtl/pair/acs_capture.sv",
+    "rtl/pair/acs_lane.sv",
+    "rtl/pair/acs_pair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "elias_acs_tb",
+    "files": [
+      "rtl/top/acs_ingress.sv",
+      "rtl/top/acs_dispatch.sv",
+      "rtl/top/acs_covar_mem.sv",
+      "rtl/top/acs_covariance.sv",
+      "rtl/top/acs_job_table.sv",
+      "rtl/top/acs_cmd_launch.sv",
+      "rtl/top/acs_sequencer.sv",
+      "rtl/top/acs_combiner.sv",
+      "rtl/top/acs_hdlc_receiver.sv",
+      "rtl/top/acs_msg_writer.sv",
+      "rtl/top/acs_redetector.sv",
+      "rtl/top/acs_status_counts.sv",
+      "rtl/top/acs_msg_mem.sv",
+      "rtl/top/acs_msg_queue.sv",
+      "rtl/top/elias_acs.sv",
+      "tb/elias_acs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_pair0",
+    "plusargs": [
+      "+test=collide +seed=1",
+      "+test=config_mid +seed=2",
+      "+test=framing +seed=3",
+      "+test=workload +seed=4",
+      "+test=sweep_k +seed=5",
+      "+test=reset_cap +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=msg_reset +seed=9",
+      "+test=dup_queue +seed=10",
+      "+test=abandon +seed=11",
+      "+test=column_wait +seed=12"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acs_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/acs_pair/config.mk",
+    "sdc": [
+      "constraints/acs_pair.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
