@@ -2,12 +2,57 @@ include = "signoff/acs_pair.limits.toml"
 design = "designs/acs_pair.json"
 
 [files]
-synth = "build/flow/acs_pair/results/1_synth.v"
-odb = "build/flow/acs_pair/results/6_final.odb"
-gds = "build/flow/acs_pair/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/acs_pair/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acs_pair/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acs_pair/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acs_pair_func.sdc", "constraints/acs_pair_interface.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acs_pair_shift.sdc", "constraints/acs_pair_interface.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "err_in_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cmd_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "err_out_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "psum_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # the bench runs the partition inside the top, so the top's memories need models too
 [[macro]]

@@ -1,0 +1,85 @@
+NUM_CORES ?= 4
+BUILD = build/flow
+STAMPS = $(BUILD)/stamps
+VIEWS = $(BUILD)/views
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+PAIR = $(FLOW) DESIGN_CONFIG=flow/acs_pair/config.mk
+TOP = $(FLOW) DESIGN_CONFIG=flow/elias_acs/config.mk
+PAIR_RESULTS = $(BUILD)/results/ihp-sg13g2/acs_pair/base
+TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/elias_acs/base
+PAIR_LOGS = $(BUILD)/logs/ihp-sg13g2/acs_pair/base
+TOP_LOGS = $(BUILD)/logs/ihp-sg13g2/elias_acs/base
+
+RTL = rtl/files.f $(filter-out -% +%,$(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f))
+FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+  flow/scripts/scan_replace.tcl flow/scripts/keepout.tcl flow/scripts/check_supplies.tcl
+PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
+TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
+
+.PHONY: all synth place views check-floorplan ci-place signoff-early FORCE
+all: place check-floorplan
+
+# A stage runs again when the hash of its inputs changes, not their dates.
+# Each stage's sum also covers the results of the stage before it.
+define stage
+$(STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) $(filter %.done,$(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).sum
+	$(4)
+	@touch $$@
+endef
+
+# partition
+$(eval $(call stage,pair-synth,$(RTL) $(PAIR_SETTINGS) flow/scripts/synth.tcl,,\
+	$(PAIR) do-yosys-canonicalize do-yosys))
+$(eval $(call stage,pair-constraints,$(PAIR_RESULTS)/1_2_yosys.v constraints/acs_pair.sdc constraints/acs_pair_interface.sdc,$(STAMPS)/pair-synth.done,\
+	cp constraints/acs_pair.sdc $(PAIR_RESULTS)/1_2_yosys.sdc && $(PAIR) do-1_synth))
+$(eval $(call stage,pair-floorplan,$(PAIR_RESULTS)/1_synth.odb $(PAIR_RESULTS)/1_synth.sdc $(PAIR_SETTINGS) flow/acs_pair/macros.tcl flow/acs_pair/pins.tcl flow/acs_pair/pdn.tcl,$(STAMPS)/pair-constraints.done,\
+	$(PAIR) do-floorplan))
+$(eval $(call stage,pair-place,$(PAIR_RESULTS)/2_floorplan.odb $(PAIR_RESULTS)/2_floorplan.sdc $(PAIR_SETTINGS) flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl,$(STAMPS)/pair-floorplan.done,\
+	$(PAIR) do-place do-3_6_place_repair_timing && \
+	$(PAIR) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
+$(eval $(call stage,pair-views,$(PAIR_RESULTS)/3_6_place_repair_timing.odb constraints/acs_pair.sdc constraints/acs_pair_interface.sdc flow/scripts/write_views.tcl,$(STAMPS)/pair-place.done,\
+	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
+	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
+	VIEW_SOURCE=3_6_place_repair_timing VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done))
+
+# top
+$(eval $(call stage,top-synth,$(RTL) $(TOP_SETTINGS) flow/scripts/synth.tcl,,\
+	$(TOP) do-yosys-canonicalize do-yosys))
+$(eval $(call stage,top-constraints,$(TOP_RESULTS)/1_2_yosys.v constraints/elias_acs.sdc constraints/elias_acs_interface.sdc $(VIEWS)/acs_pair.lef,$(STAMPS)/top-synth.done $(STAMPS)/pair-views.done,\
+	cp constraints/elias_acs.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP) do-1_synth))
+$(eval $(call stage,top-floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) flow/elias_acs/macros.tcl flow/elias_acs/pdn.tcl $(VIEWS)/acs_pair.lef,$(STAMPS)/top-constraints.done,\
+	$(TOP) do-floorplan))
+$(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/elias_acs/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_fast.lib,$(STAMPS)/top-floorplan.done,\
+	$(TOP) do-place do-3_6_place_repair_timing && \
+	$(TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
+
+synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done
+place: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
+views: $(STAMPS)/pair-views.done
+
+check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
+	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(PAIR_RESULTS)/3_6_place_repair_timing.odb
+	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# continuous integration: the partition through global placement
+ci-place: $(STAMPS)/pair-floorplan.done
+	$(PAIR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PAIR) run RUN_SCRIPT=flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
+	  CHECK_ODB=3_3_place_gp.odb
+	@! grep -H -E "STA-0(3[0-9][0-9].*not found|471)" $(PAIR_LOGS)/1_synth.log $(PAIR_LOGS)/2_1_floorplan.log
+	@! grep -H -E "^\[ERROR (MPL|PDN|PSM|GPL)" $(PAIR_LOGS)/2_*.log $(PAIR_LOGS)/3_*.log
+	@grep -q "PSM-0040\] All shapes on net VDD are connected" $(PAIR_LOGS)/2_4_floorplan_pdn.log
+	@grep -q "PSM-0040\] All shapes on net VSS are connected" $(PAIR_LOGS)/2_4_floorplan_pdn.log
+
+signoff-early: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
+	signoff run signoff/acs_pair.toml --early $(PAIR_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early-pair
+	signoff run signoff/elias_acs.toml --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early-top
+
+FORCE:

@@ -1,0 +1,8 @@
+create_clock -name core_clk -period 40.000 [get_ports core_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
+
+# scan shift: every flop takes its scan input, the lane clock gate is held
+# open and the reset synchronizer is bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]

@@ -1,0 +1,4 @@
+# every supply net must reach the macros and the block pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
