@@ -83,3 +83,19 @@ signoff-early: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	signoff run signoff/elias_acs.toml --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out build/signoff-early-top
 
 FORCE:
+
+ci-floorplan: ci-place
+	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_ci \
+	  CHECK_ODB=$(PAIR_RESULTS)/3_3_place_gp.odb
+
+# partition views from global placement, so the top's early check has its arcs
+ci-views: ci-place
+	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
+	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ci_$$corner CORNERS=$$corner \
+	VIEW_SOURCE=3_3_place_gp VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done
+
+ci-top-synth: $(STAMPS)/top-synth.done
+
+.PHONY: ci ci-floorplan ci-views ci-top-synth
+ci:
+	scripts/ci.sh
