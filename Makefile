@@ -70,7 +70,7 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 
 # continuous integration: the partition through global placement
 ci-place: $(STAMPS)/pair-floorplan.done
-	$(PAIR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PAIR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
 	  CHECK_ODB=3_3_place_gp.odb
 	@! grep -H -E "STA-0(3[0-9][0-9].*not found|471)" $(PAIR_LOGS)/1_synth.log $(PAIR_LOGS)/2_1_floorplan.log
@@ -86,13 +86,13 @@ FORCE:
 
 ci-floorplan: ci-place
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_ci \
-	  CHECK_ODB=$(PAIR_RESULTS)/3_3_place_gp.odb
+	  CHECK_ODB=$(PAIR_RESULTS)/3_5_place_dp.odb
 
 # partition views from global placement, so the top's early check has its arcs
 ci-views: ci-place
 	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ci_$$corner CORNERS=$$corner \
-	VIEW_SOURCE=3_3_place_gp VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done
+	VIEW_SOURCE=3_5_place_dp VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done
 
 ci-top-synth: $(STAMPS)/top-synth.done
 

@@ -83,6 +83,7 @@
   "spec": "doc/specification.rst",
   "model": "model/acs_model.py",
   "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "acs_pair"

@@ -49,7 +49,7 @@ step place-pair make ci-place
 step floorplan-pair make ci-floorplan
 step views-pair make ci-views
 step synth-top make ci-top-synth
-step early-pair verdict signoff/acs_pair.toml build/ci/early-pair --early build/flow/results/ihp-sg13g2/acs_pair/base/3_3_place_gp.odb
+step early-pair verdict signoff/acs_pair.toml build/ci/early-pair --early build/flow/results/ihp-sg13g2/acs_pair/base/3_5_place_dp.odb
 step early-top verdict signoff/elias_acs.toml build/ci/early-top --early build/flow/results/ihp-sg13g2/elias_acs/base/1_2_yosys.v
 
 echo "failed:${failures:- none}"

@@ -37,10 +37,10 @@ module acs_combiner (
   output logic [2:0]  beam_source
 );
 
-  // The multiplications are split into radix-4 booth rows that are reduced
-  // to carry-save form and registered, and every stage starts with the carry
-  // propagate addition of the previous one. This keeps the combiner at
-  // exactly five stages with no full multiplier inside one stage.
+  // Every multiplication is split into radix-4 booth rows that are reduced by
+  // 3:2 compressors and registered in carry-save form, and the next stage
+  // begins with the carry-propagate addition. This keeps the combiner at
+  // exactly five stages without a whole 16 x 16 multiplier in any stage.
 
   typedef logic [18:0][32:0] rows_t;
 

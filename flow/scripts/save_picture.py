@@ -1,0 +1,27 @@
+# layout picture of a placed DEF, for the documents
+# usage: python save_picture.py DEF PNG WIDTH LEF...
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+lef_files = sys.argv[4:]
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+config.macro_resolution_mode = 1
+
+view = lay.LayoutView()
+view.load_layout(def_path, options, True)
+view.max_hier()
+die = view.active_cellview().cell.dbbox()
+view.zoom_box(die)
+height = int(width * die.height() / die.width()) + 1
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.save_image(png_path, width, height)
