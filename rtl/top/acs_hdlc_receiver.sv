@@ -93,11 +93,17 @@ module acs_hdlc_receiver (
   end
 
   // payload bytes, first received bit in bit 0
+  // one compare per byte, because yosys writes a variable part-select store as a
+  // select at a negative offset, which verilator reads wrongly in the netlist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload <= 224'd0;
     end else if (feed && !too_long && byte_done) begin
-      payload[8 * frame_bits[7:3] +: 8] <= byte_value;
+      for (int b = 0; b < 28; b++) begin
+        if (frame_bits[7:3] == 5'(b)) begin
+          payload[8 * b +: 8] <= byte_value;
+        end
+      end
     end
   end
 
