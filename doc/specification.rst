@@ -690,5 +690,8 @@ RTL
 ---
 
 The RTL is SystemVerilog, one module per file. The sizing parameter
-``LANE_MULTS`` (1 or 2, default 2) is a parameter of ``acs_pair`` and of the
-top and selects the lane's multiplier count, ``P``, D and ``KMAX``.
+``LANE_MULTS`` (1 or 2) selects the lane's multiplier count, ``P``, D and
+``KMAX``. It is set in ``acs_config_pkg`` (2, or the value of the define
+``ACS_LANE_MULTS``), because the hardened partition is instantiated without
+a parameter override. Two multipliers give about 15,000 partition cells and
+are the delivered build.
