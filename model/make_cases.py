@@ -218,6 +218,27 @@ def sweep_k(rng):
     return stream
 
 
+def sensitive(rng):
+    """Output that depends on every bit of the lane arithmetic. Both channels, one slot each
+    and a trailing flag, three colliding transmitters per slot, S = 4 and K = 8 with mu
+    65535 and r2 16384. This step size and target put the weight loop past its edge of
+    stability, where the saturations of the accumulators and the error bound it, so that a
+    difference of one LSB in an error, a partial sum or an update grows over the sweeps
+    into different weights. The beams still decode several messages with exact
+    arithmetic, and a changed weight changes which sources and phases decode them. The
+    core reset runs play it after each reset, and reset it in mid-sweep."""
+    stream = Stream()
+    for channel in (0, 1):
+        stream.config(channel, mu=65535, r2=16384, sources=4, sweeps=8)
+    slots = {}
+    for channel in (0, 1):
+        slots[channel], transmitters = traffic(rng, 3)
+        stream.transmitters.append((channel, 0, transmitters, slots[channel]))
+    stream.slot(slots)
+    stream.trailing(rng)
+    return stream
+
+
 def largest_stream(rng, sweeps):
     stream = Stream()
     for channel in (0, 1):
@@ -274,6 +295,7 @@ CASES = {
     "workload": (workload, 14),
     "sweep_k": (sweep_k, 15),
     "dup_queue": (dup_queue, 30),
+    "sensitive": (sensitive, 54),
     "largest": (largest, 17),
     "largest_m1": (largest_m1, 18),
 }

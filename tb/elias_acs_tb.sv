@@ -1133,7 +1133,6 @@ module elias_acs_tb;
   task automatic message_cut(string name, bit stalled);
     int header;
     int cut_word;
-    realtime asserted_at;
 
     load_case(name);
     play_case_beats();
@@ -1169,19 +1168,85 @@ module elias_acs_tb;
     $display("core_rst_n at %0.3f ns after word %0d of the message at word %0d (%s)%s", $realtime,
              score_position - header, header, header_text(score_words[header][31:0]),
              stalled ? ", m_axis stalled" : "");
+    replay_after_reset(1'b0);
+  endtask
+
+  // core reset, alone or with the capture reset, in the case being played, then the whole
+  // case again with its exact output
+  task automatic replay_after_reset(bit capture);
+    realtime asserted_at;
     asserted_at = $realtime;
-    assert_resets(1'b0, 1'b1);
+    assert_resets(capture, 1'b1);
     play_abort = 1'b1;
     wait (!play_busy);
     play_abort = 1'b0;
     drive_idle();
     forget_core_state();
     expect_case_words(0, 0);
-    release_resets(asserted_at, 0);
+    release_resets(asserted_at, capture ? random_below(60) : 0);
     ready_mode = READY_RANDOM;
     play(0, play_count, 1'b1);
     set_stall_limit();
     wait_output();
+  endtask
+
+  // Reset in a random update sweep of one of the two jobs of the case, placed by the nominal
+  // schedule from the flag that completes channel 0. Words sent before it must be a prefix
+  // of the case's output.
+  task automatic job_reset(string name, bit capture);
+    int sources;
+    int sweeps;
+    int source;
+    int sweep;
+    int cycle;
+    realtime source_time;
+
+    quiet_core_reset();
+    load_case(name);
+    play_case_beats();
+    expect_case_words(0, 0);
+    ready_mode = READY_RANDOM;
+    play_abort = 1'b0;
+    fork
+      play(0, play_count, 1'b0);
+    join_none
+    wait (slots_started[0] >= 2);
+
+    sources = slot_sources[0][0];
+    sweeps = slot_sweeps[0][0];
+    source = random_below(2 * sources);
+    sweep = random_below(sweeps);
+    cycle = 40 + random_below(sweep_period - 80);
+    source_time = (300 + (sweeps + 1) * sweep_period) * core_period;
+    #(200 * core_period + source * source_time + (300 + sweep * sweep_period + cycle) * core_period);
+    $display("%0s at %0.3f ns, nominally cycle %0d of update sweep %0d of source %0d of channel %0d, after %0d of %0d words",
+             capture ? "both resets" : "core_rst_n", $realtime, cycle, sweep, source % sources,
+             source / sources, score_position, score_count);
+    if (score_position >= score_count)
+      fail("the case ended before the reset");
+    replay_after_reset(capture);
+  endtask
+
+  // With scan_mode high and scan_en low the reset synchronizers are bypassed and the clock
+  // gates held open, and the block must still leave reset and give the case exactly.
+  task automatic scan_mode_case(string name);
+    realtime asserted_at;
+    scan_mode = 1'b1;
+    repeat (3)
+      @(posedge core_clk);
+    asserted_at = $realtime;
+    assert_resets(1'b1, 1'b1);
+    forget_core_state();
+    load_case(name);
+    play_case_beats();
+    expect_case_words(0, 0);
+    release_resets(asserted_at, random_below(60));
+    ready_mode = READY_RANDOM;
+    play(0, play_count, 1'b0);
+    set_stall_limit();
+    wait_output();
+    wait_quiet(20000.0);
+    scan_mode = 1'b0;
   endtask
 
   // main
@@ -1287,12 +1352,19 @@ module elias_acs_tb;
       "reset_cap", "reset_core", "reset_both": begin
         int kind;
         int count;
+        int job_resets;
         kind = (test_name == "reset_cap") ? 0 : (test_name == "reset_core") ? 1 : 2;
         if (!$value$plusargs("resets=%d", count))
           count = 6;
+        if (!$value$plusargs("job_resets=%d", job_resets))
+          job_resets = (kind == 1) ? 2 : (kind == 2) ? 1 : 0;
         for (int i = 0; i < count; i++)
-          reset_iteration("collide", kind, i * 5 + seed, i % 2 == 1, (i / 2) % 2 == 1,
-                          kind == 0 && i == 0);
+          reset_iteration((kind == 1) ? "sensitive" : "collide", kind, i * 5 + seed, i % 2 == 1,
+                          (i / 2) % 2 == 1, kind == 0 && i == 0);
+        for (int i = 0; i < job_resets; i++)
+          job_reset("sensitive", kind == 2);
+        if (kind == 2)
+          scan_mode_case("sensitive");
         pass();
       end
       "workload": begin

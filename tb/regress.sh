@@ -1,16 +1,17 @@
 #!/bin/sh
 # the signed-off runs of the bench in one build, plus the long largest-configuration runs
-# usage: tb/regress.sh 2|1 [long]
+# usage: [TB_BUILD=folder] tb/regress.sh 2|1 [long]
 set -u
 cd "$(dirname "$0")/.."
 
 mults=${1:-2}
 long=${2:-}
+folder=${TB_BUILD:-build/tb}
 if [ "$mults" = 1 ]; then
-  export TB_OBJ=build/tb/obj_m1
+  export TB_OBJ=$folder/obj_m1
   export TB_DEFINES=+define+ACS_LANE_MULTS=1
 else
-  export TB_OBJ=build/tb/obj_m2
+  export TB_OBJ=$folder/obj_m2
   export TB_DEFINES=
 fi
 mkdir -p $TB_OBJ
