@@ -42,14 +42,18 @@ README.
 Closed: specification, interface, integration notes and review table
 (doc/); bit-exact reference model and AIS stimulus generator (model/); the
 RTL of both levels at full size; the self-checking testbench with twelve
-runs that pass in both multiplier builds; the four-state simulation;
+runs that pass in both multiplier builds (coverage passes at both levels);
+the four-state simulation;
 constraints by mode; the flow through placement of both levels; the
 floorplan check; CI.
 
 Open, each listed in signoff/pending where the sign-off tool judges it:
 
-- Mutants: the partition's bench catches 19 of 30 and 13 of 20 control
-  mutants. The top's mutants have not been judged yet (see below).
+- Mutants: the bench catches 26 of 30 and 13 of 20 control mutants of the
+  partition (control bar 14) and 25 of 30 (bar 26) and 18 of 20 of the top.
+  The partition's control survivors (valids never reset, the lane gate held
+  open, the reset synchronizer) change nothing at the top's ports, so a
+  bench at the partition's own ports is the next step.
 - The top's cell count is above its estimate (runs/place.rst).
 - Clock trees, routing, GDS, the sign-off run, flat timing, loop latency,
   IR drop, idle power and the bus plan.
