@@ -18,7 +18,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-
+# repair buffers on nets that cross a memory land on it, and the nearest
+# legal row can be 110 rows away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 150}
 
 # scan
 export SCAN_CHAINS = scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] core_clk

@@ -27,16 +27,20 @@ foreach group $groups {
 }
 set span [expr $count * $pitch + ([llength $groups] - 1) * $gap]
 
-# the band's centre lies halfway between the two macros
-set macro_tops {}
-set macro_bottoms {}
+# The pins are placed before the memories, so the band is found from the
+# memories' heights, which macros.tcl puts against the north and south edges
+# of the core
+set core [$block getCoreArea]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macro_tops [ord::dbu_to_microns [[$inst getBBox] yMax]]
-    lappend macro_bottoms [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  set height [[$inst getMaster] getHeight]
+  switch -glob [$inst getName] {
+    *slot_mem0* { set band_top [expr [$core yMax] - $height] }
+    *slot_mem1* { set band_bottom [expr [$core yMin] + $height] }
   }
 }
-set centre [expr ([tcl::mathfunc::min {*}$macro_tops] + [tcl::mathfunc::max {*}$macro_bottoms]) / 2]
+set centre [ord::dbu_to_microns [expr ($band_bottom + $band_top) / 2]]
 set y [expr round(($centre - $span / 2) / 0.42) * 0.42]
 
 foreach group $groups {

@@ -192,6 +192,19 @@ foreach port [$block getBTerms] {
 verdict [expr $wrong_side == 0] "every pin on its planned edge ($wrong_side misplaced)"
 if { $::env(DESIGN_NAME) eq "acs_pair" } {
   verdict [expr $misaligned == 0] "chain outputs at the heights of their inputs ($misaligned misaligned)"
+
+  # signal pins in the band between the memories
+  set band_bottom [[[macro_named $block *slot_mem1*] getBBox] yMax]
+  set band_top [[[macro_named $block *slot_mem0*] getBBox] yMin]
+  set outside 0
+  foreach port [$block getBTerms] {
+    set bbox [$port getBBox]
+    if { [$port getSigType] ni {POWER GROUND} && ([$bbox yMin] < $band_bottom || [$bbox yMax] > $band_top) } {
+      incr outside
+    }
+  }
+  verdict [expr $outside == 0] [format "signal pins between the memories, %.1f to %.1f um (%d outside)" \
+    [um $band_bottom] [um $band_top] $outside]
 }
 
 # routing layers
