@@ -732,6 +732,13 @@ module elias_acs_tb;
     realtime start;
     forget_core_state();
     start = $realtime;
+    // A reset that is low from time zero has no falling edge, so in a
+    // netlist from a random start the synchronizers clear only at the first
+    // clock edges. Outputs are judged only after two edges of each clock.
+    fork
+      repeat (2) @(posedge core_clk);
+      repeat (2) @(posedge cap_clk);
+    join
     #(1.0);
     checking = 1'b1;
     last_progress = $realtime;
