@@ -1,4 +1,5 @@
 NUM_CORES ?= 4
+ROUTE_CORES ?= 8
 BUILD = build/flow
 STAMPS = $(BUILD)/stamps
 VIEWS = $(BUILD)/views
@@ -16,7 +17,7 @@ FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tc
 PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
 TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
 
-.PHONY: all synth place views check-floorplan ci-place signoff-early FORCE
+.PHONY: all synth place route views check-floorplan check-layout signoff ci-place signoff-early FORCE
 all: place check-floorplan
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -42,10 +43,19 @@ $(eval $(call stage,pair-floorplan,$(PAIR_RESULTS)/1_synth.odb $(PAIR_RESULTS)/1
 $(eval $(call stage,pair-place,$(PAIR_RESULTS)/2_floorplan.odb $(PAIR_RESULTS)/2_floorplan.sdc $(PAIR_SETTINGS) flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl,$(STAMPS)/pair-floorplan.done,\
 	$(PAIR) do-place do-3_6_place_repair_timing && \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
-$(eval $(call stage,pair-views,$(PAIR_RESULTS)/3_6_place_repair_timing.odb constraints/acs_pair.sdc constraints/acs_pair_interface.sdc flow/scripts/write_views.tcl,$(STAMPS)/pair-place.done,\
+PAIR_LATE = $(PAIR_SETTINGS) flow/late.mk
+# the tree starts from the placement after timing repair
+$(eval $(call stage,pair-cts,$(PAIR_RESULTS)/3_6_place_repair_timing.odb $(PAIR_LATE) flow/scripts/post_cts.tcl constraints/acs_pair.sdc constraints/acs_pair_interface.sdc,$(STAMPS)/pair-place.done,\
+	cp $(PAIR_RESULTS)/3_6_place_repair_timing.odb $(PAIR_RESULTS)/3_place.odb && \
+	$(PAIR) NUM_CORES=$(ROUTE_CORES) do-cts))
+$(eval $(call stage,pair-route,$(PAIR_RESULTS)/4_cts.odb $(PAIR_LATE) flow/scripts/global_route.tcl,$(STAMPS)/pair-cts.done,\
+	$(PAIR) NUM_CORES=$(ROUTE_CORES) do-route))
+$(eval $(call stage,pair-final,$(PAIR_RESULTS)/5_route.odb $(PAIR_LATE),$(STAMPS)/pair-route.done,\
+	$(PAIR) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
+$(eval $(call stage,pair-views,$(PAIR_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_final.spef constraints/acs_pair.sdc constraints/acs_pair_interface.sdc flow/scripts/write_views.tcl,$(STAMPS)/pair-final.done,\
 	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
-	VIEW_SOURCE=3_6_place_repair_timing VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done))
+	VIEW_SOURCE=6_final VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done))
 
 # top
 $(eval $(call stage,top-synth,$(RTL) $(TOP_SETTINGS) flow/scripts/synth.tcl,,\
@@ -54,12 +64,22 @@ $(eval $(call stage,top-constraints,$(TOP_RESULTS)/1_2_yosys.v constraints/elias
 	cp constraints/elias_acs.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP) do-1_synth))
 $(eval $(call stage,top-floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) flow/elias_acs/macros.tcl flow/elias_acs/pdn.tcl $(VIEWS)/acs_pair.lef,$(STAMPS)/top-constraints.done,\
 	$(TOP) do-floorplan))
-$(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/elias_acs/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_fast.lib,$(STAMPS)/top-floorplan.done,\
+$(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/elias_acs/pins.tcl flow/scripts/scan_stitch.tcl flow/elias_acs/global_place.tcl flow/elias_acs/psum_repeaters.tcl flow/scripts/report_place.tcl $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_fast.lib,$(STAMPS)/top-floorplan.done,\
 	$(TOP) do-place do-3_6_place_repair_timing && \
 	$(TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
 
+TOP_LATE = $(TOP_SETTINGS) flow/late.mk
+$(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
+	$(TOP) NUM_CORES=$(ROUTE_CORES) do-cts))
+$(eval $(call stage,top-route,$(TOP_RESULTS)/4_cts.odb $(TOP_LATE) flow/scripts/global_route.tcl flow/elias_acs/global_route.tcl,$(STAMPS)/top-cts.done,\
+	$(TOP) NUM_CORES=$(ROUTE_CORES) do-route))
+$(eval $(call stage,top-final,$(TOP_RESULTS)/5_route.odb $(TOP_LATE) $(PAIR_RESULTS)/6_final.gds,$(STAMPS)/top-route.done $(STAMPS)/pair-final.done,\
+	$(TOP) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
+
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done
 place: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
+route: $(STAMPS)/pair-final.done $(STAMPS)/top-final.done
 views: $(STAMPS)/pair-views.done
 
 check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
@@ -67,6 +87,18 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	  CHECK_ODB=$(PAIR_RESULTS)/3_6_place_repair_timing.odb
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# floorplan targets measured again on the routed layouts
+check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-final.done
+	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
+	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb
+	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
+	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb
+
+# both levels to GDS, the partition's views, sign-off and the own checks;
+# this takes hours and runs outside continuous integration
+signoff: route views
+	scripts/signoff.sh
 
 # continuous integration: the partition through global placement
 ci-place: $(STAMPS)/pair-floorplan.done

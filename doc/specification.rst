@@ -44,9 +44,12 @@ Levels, clocks and modes
      - mode
      - ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 25 MHz (40.000 ns)
 
-``scan_mode`` bypasses the reset synchronizers and holds every clock gate
-open. Scan chains never mix clocks, so the ingress write side has a chain of
-its own.
+``scan_mode`` bypasses the reset synchronizers and holds the root clock
+gates open. The gates that synthesis adds for load enables open on
+``scan_en`` instead, so in capture (``scan_mode`` = 1, ``scan_en`` = 0) every
+register bank still loads only when enabled and the block behaves exactly as
+in ``func``. Scan chains never mix clocks, so the ingress write side has a
+chain of its own.
 
 The only crossings between the clocks are inside the ingress: the Gray write
 and read pointers, the flush request and acknowledge of the reset handshake,
@@ -450,7 +453,7 @@ for the lane of each partition and one for the top's engine (sequencer,
 combiner, re-detector and message writer). Station, capture, dispatch,
 covariance, ingress, the job records, the status counts and the message
 queue are outside those gates. Register banks with a load enable get clock
-gates from synthesis.
+gates from synthesis, whose test enable is ``scan_en``.
 
 The lane gate opens while the station holds a sweep, a seed for its pair or
 a valid error, and stays open while a hold counter in ``acs_pair`` (outside

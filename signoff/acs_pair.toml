@@ -60,3 +60,21 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and are stitched into chains by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the partition's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["pair_id"]
+reason = "tied at the top to the instance's position, so it never changes while the clock runs"

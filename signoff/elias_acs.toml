@@ -14,6 +14,12 @@ sdc = ["constraints/elias_acs_func.sdc", "constraints/elias_acs_interface.sdc"]
 name = "shift"
 sdc = ["constraints/elias_acs_shift.sdc", "constraints/elias_acs_interface.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and are stitched into chains by location after global placement, in the top and in each partition"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

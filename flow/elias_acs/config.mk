@@ -34,9 +34,17 @@ export MAX_ROUTING_LAYER = TopMetal2
 
 # placement
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = flow/elias_acs/global_place.tcl
+export PSUM_REPEATER_CELL = sg13g2_buf_8
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/elias_acs/global_route.tcl
 # the placer leaves some cells over the partitions, which legalization must
 # carry to the nearest channel or to the top region
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 
 # scan
 export SCAN_CHAINS = scan_in[0] scan_out[0] cap_clk scan_in[1] scan_out[1] core_clk scan_in[2] scan_out[2] core_clk
+
+# the routed partition's layout goes into the top's GDS
+export ADDITIONAL_GDS += build/flow/results/ihp-sg13g2/acs_pair/base/6_final.gds

@@ -38,3 +38,15 @@ foreach inst [$block getInsts] {
     utl::error FLW 902 "No place is planned for macro [$inst getName]."
   }
 }
+
+# The channels east of u_pair0 are soft blockages. The global placer would
+# otherwise pull the combiner's capture and delay registers beside the far
+# partitions' pins, and their nets back to the combiner would cross the
+# partitions, where only TopMetal2 runs east to west. Repeaters may still be
+# legalized into the channels.
+foreach index {1 2 3} {
+  set east_of_previous [[[$block findInst u_pair[expr $index - 1]] getBBox] xMax]
+  set west_of_this [[[$block findInst u_pair$index] getBBox] xMin]
+  set channel_blockage [odb::dbBlockage_create $block $east_of_previous [$core yMin] $west_of_this [$core yMax]]
+  $channel_blockage setSoft
+}

@@ -20,6 +20,24 @@ proc output_net { block inst } {
   return $net
 }
 
+# Ports were buffered before the chains existed, so each scan port gets its
+# own buffer beside the port. The buffer takes the given net, and its new
+# output net is returned.
+proc port_buffer { block net port_name direction } {
+  set port [$block findBTerm $port_name]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))]
+  set y [expr max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${direction}_scan_buffer_[string map {[ _ ] {}} $port_name]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  return $inner
+}
+
 proc centre { inst axis } {
   set box [$inst getBBox]
   if { $axis eq "x" } {
@@ -81,7 +99,7 @@ dict for {clock chains} $chains_by_clock {
       set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
     }
 
-    set previous [port_net $block $scan_in]
+    set previous [port_buffer $block [port_net $block $scan_in] $scan_in input]
     foreach inst $flops {
       set pin [$inst findITerm SCD]
       $pin disconnect
@@ -91,7 +109,7 @@ dict for {clock chains} $chains_by_clock {
     set out_port [$block findBTerm $scan_out]
     set tie_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    $out_port connect [port_buffer $block $previous $scan_out output]
     if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 } {
       set tie [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbInst_destroy $tie

@@ -16,15 +16,17 @@ yosys rename -wire
 opt -purge
 
 # clock gates for register banks with a load enable
-# the scan-capable gate is used and its test enable is tied to scan_mode, so
-# that every gated bank keeps its clock during scan shift and capture
+# The enable leaves the register's data path, so the gate's test enable is
+# tied to scan_en. Every bank then shifts, and in capture with scan_mode high
+# each bank still loads only when enabled, as the RTL does. Tied to scan_mode,
+# the banks loaded in every capture cycle and the netlist lost its enables.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 n:*clockgate* %i]
 foreach gate [split [string trim $inferred_gates] "\n"] {
   if { $gate eq "" } {
     continue
   }
-  connect -port [lindex [split $gate /] 1] SCE scan_mode
+  connect -port [lindex [split $gate /] 1] SCE scan_en
 }
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:sg13g2_slgcp_1
 

@@ -1,4 +1,4 @@
-# timing view of one corner, and the abstract, of the placed partition
+# timing view of one corner, and the abstract, of the partition
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
@@ -8,7 +8,13 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set ::timing_model_view 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set extracted $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if { [file exists $extracted] } {
+  read_spef $extracted
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

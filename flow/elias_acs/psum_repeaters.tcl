@@ -1,0 +1,75 @@
+# The partial sums of u_pair1 to u_pair3 cross the nearer partitions on
+# TopMetal2, the only layer that runs east to west over them. Their pins sit
+# in a band about 220 um tall, which holds about 40 TopMetal2 tracks between
+# the supply stripes, so each bit is given a height of its own, spread over
+# the whole core. A repeater beside the pin, which the partition drives with
+# a small buffer, drives the bit to a second repeater at that height beside
+# the top region. The repeaters and
+# the nets between them are kept from later repair, which would scatter
+# repeaters over the channels and cross the partitions again.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [ord::microns_to_dbu 3.78]
+set repeater_master [[ord::get_db] findMaster $::env(PSUM_REPEATER_CELL)]
+
+# bits that cross a partition, interleaved by instance
+set crossing {}
+foreach index {1 2 3} {
+  set bits {}
+  foreach pin [[$block findInst u_pair$index] getITerms] {
+    set name [[$pin getMTerm] getName]
+    if { [string match psum_* $name] && [$pin getNet] ne "NULL" } {
+      lappend bits [list $name $index $pin]
+    }
+  }
+  lappend crossing [lsort -dictionary -index 0 $bits]
+}
+set ordered {}
+for {set bit 0} {$bit < [llength [lindex $crossing 0]]} {incr bit} {
+  foreach group $crossing {
+    if { $bit < [llength $group] } {
+      lappend ordered [lindex $group $bit]
+    }
+  }
+}
+
+# one height a bit, evenly over the core
+set spacing [expr ([$core dy] - $row_height) / [llength $ordered]]
+set count 0
+set region_east [ord::microns_to_dbu $::env(TOP_REGION_WIDTH)]
+foreach entry $ordered {
+  lassign $entry bit_name index pin
+  set y [expr [$core yMin] + int(($count + 0.5) * $spacing)]
+  set y [expr ($y / $row_height) * $row_height]
+  set net [$pin getNet]
+  set bit_name [string map {[ _ ] {}} $bit_name]
+
+  set pin_y [expr ([[$pin getBBox] yMin] / $row_height) * $row_height]
+  foreach {channel height} [list $index $pin_y 0 $y] {
+    if { $channel == 0 } {
+      set west $region_east
+    } else {
+      set west [[[$block findInst u_pair[expr $channel - 1]] getBBox] xMax]
+    }
+    set east [[[$block findInst u_pair$channel] getBBox] xMin]
+    set x [expr ($west + $east) / 2]
+    set name psum_repeater_${index}_${channel}_$bit_name
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    $repeater setLocation $x $height
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $output
+    $repeater setDoNotTouch 1
+    $net setDoNotTouch 1
+    set net $output
+  }
+  incr count
+}
+utl::info FLW 930 "Partial sums: $count bits cross partitions, one every [format %.1f [ord::dbu_to_microns $spacing]] um, with two repeaters each."

@@ -1,0 +1,13 @@
+# settings of the clock tree, routing and finishing stages, kept apart from
+# common.mk so that a change here does not rebuild placement
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
+export EDGE_DIODE_CELL = sg13g2_antennanp
+
+# fill after routing, without decap cells, whose Metal1 the router would
+# have to avoid
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# layout of the memories for the merged GDS
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
