@@ -78,3 +78,19 @@ reason = "asserted asynchronously and released through the partition's own two-s
 scheme = "static"
 from = ["pair_id"]
 reason = "tied at the top to the instance's position, so it never changes while the clock runs"
+
+[[extra_bench]]
+top = "acs_pair_tb"
+files = ["tb/acs_pair_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = [
+  "+test=sweeps +pair=0 +seed=1",
+  "+test=sweeps +pair=1 +seed=2",
+  "+test=sweeps +pair=2 +seed=3",
+  "+test=sweeps +pair=3 +seed=4",
+  "+test=saturate +pair=1 +seed=5",
+  "+test=reset +pair=0 +seed=6",
+  "+test=reset +pair=2 +seed=7",
+  "+test=scan +pair=3 +seed=8"
+]
