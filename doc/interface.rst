@@ -319,7 +319,13 @@ reads the 512 samples of the half in order, one a cycle (``LANE_MULTS`` = 2)
 or one every second cycle (``LANE_MULTS`` = 1), and the first partial sum
 leaves 6 cycles after the station holds the command. ``psum_valid`` is 1 for
 each of the 512 partial sums. Every error with ``err_in_valid`` = 1 updates
-the weights with the sample that produced it. The sequencer never issues a
+the weights with the sample that produced it. The partition pairs an error
+with its sample by time alone, so the error of sample n must reach the
+station 10 cycles after that sample's partial sum was launched (T + k + 17 +
+n with ``LANE_MULTS`` = 2 and T + k + 17 + 2n with 1, in the terms of the
+sweep schedule of the Elias-ACS specification). An error at another time is
+applied with an unrelated sample. ``psum_i`` and ``psum_q`` are undefined
+while ``psum_valid`` is 0. The sequencer never issues a
 seed or sweep before the previous sweep's last update has landed, and dispatch
 never writes the half that a sweep reads except in the abandon case.
 
