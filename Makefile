@@ -17,7 +17,7 @@ FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tc
 PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
 TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
 
-.PHONY: all synth place route views check-floorplan check-layout signoff ci-place signoff-early FORCE
+.PHONY: all synth place route views check-floorplan check-layout signoff handoff ci-place signoff-early FORCE
 all: place check-floorplan
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -99,6 +99,19 @@ check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-final.done
 # this takes hours and runs outside continuous integration
 signoff: route views
 	scripts/signoff.sh
+
+# hand-off: both layouts, the partition's abstract, timing views and port
+# budgets, netlists, parasitics and the constraints of each mode
+HANDOFF = build/handoff
+handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-final.done
+	mkdir -p $(HANDOFF)
+	for level in acs_pair elias_acs; do \
+	  for kind in gds v spef; do \
+	    cp $(BUILD)/results/ihp-sg13g2/$$level/base/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_interface.sdc $(HANDOFF)/ || exit 1; \
+	done
+	cp $(VIEWS)/acs_pair.lef $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_typ.lib $(VIEWS)/acs_pair_fast.lib $(HANDOFF)/
 
 # continuous integration: the partition through global placement
 ci-place: $(STAMPS)/pair-floorplan.done

@@ -69,7 +69,7 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - moderate
      - The read-modify-write has priority and the column read waits, at most
        148 cycles.
-     - ``seed_collide``
+     - ``column_wait``
    * - DR-7
      - Three words of an eight-word message are out when ``core_rst_n`` is
        asserted, and the next message's TLAST closes an 11-word frame.

@@ -37,7 +37,9 @@ export MACRO_HALO = 20
 export PARTITION_HALO ?= 20
 
 # placement and repair
-export HOLD_SLACK_MARGIN = 0.05
+# with 0.05 the routed partition still missed hold by 18 ps at the fast
+# corner after extraction, on its input ports
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -33,18 +33,85 @@ for {set bit 0} {$bit < [llength [lindex $crossing 0]]} {incr bit} {
   }
 }
 
-# one height a bit, evenly over the core
-set spacing [expr ([$core dy] - $row_height) / [llength $ordered]]
+# Timing-driven placement has already buffered the long nets, and its buffers
+# lie in whichever channel was nearest. They are taken out first, so that the
+# repeaters drive the capture logic directly.
+proc strip_buffers { net } {
+  set found 1
+  while { $found } {
+    set found 0
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if { [$load isInputSignal] && [string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+        set output [[$buffer findITerm X] getNet]
+        set sinks {}
+        foreach sink [$output getITerms] {
+          if { [$sink getInst] ne $buffer } {
+            lappend sinks $sink
+          }
+        }
+        odb::dbInst_destroy $buffer
+        foreach sink $sinks {
+          $sink disconnect
+          $sink connect $net
+        }
+        odb::dbNet_destroy $output
+        incr ::stripped_buffers
+        set found 1
+        break
+      }
+    }
+  }
+}
+set ::stripped_buffers 0
+
+# one free TopMetal2 track a bit, evenly over the core, clear of the supply
+# stripes by half a wire and a spacing
+set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set stripes {}
+foreach supply [$block getNets] {
+  if { [$supply getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$supply getSWires] {
+    foreach wire [$swire getWires] {
+      if { ![$wire isVia] && [$wire getTechLayer] eq $layer } {
+        lappend stripes [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+}
+set clearance [expr [$layer getWidth] / 2 + [$layer getSpacing]]
+set free {}
+foreach track [[$block findTrackGrid $layer] getGridY] {
+  if { $track < [$core yMin] || $track > [$core yMax] } {
+    continue
+  }
+  set clear 1
+  foreach stripe $stripes {
+    lassign $stripe low high
+    if { $track > $low - $clearance && $track < $high + $clearance } {
+      set clear 0
+    }
+  }
+  if { $clear } {
+    lappend free $track
+  }
+}
+if { [llength $free] < [llength $ordered] } {
+  utl::error FLW 931 "[llength $free] free TopMetal2 tracks for [llength $ordered] partial-sum bits."
+}
 set count 0
 set region_east [ord::microns_to_dbu $::env(TOP_REGION_WIDTH)]
 foreach entry $ordered {
   lassign $entry bit_name index pin
-  set y [expr [$core yMin] + int(($count + 0.5) * $spacing)]
-  set y [expr ($y / $row_height) * $row_height]
+  set track [lindex $free [expr int(($count + 0.5) * [llength $free] / [llength $ordered])]]
+  set y [expr (($track - [$core yMin]) / $row_height) * $row_height + [$core yMin]]
   set net [$pin getNet]
+  strip_buffers $net
   set bit_name [string map {[ _ ] {}} $bit_name]
 
-  set pin_y [expr ([[$pin getBBox] yMin] / $row_height) * $row_height]
+  set pin_y [expr (([[$pin getBBox] yMin] - [$core yMin]) / $row_height) * $row_height + [$core yMin]]
   foreach {channel height} [list $index $pin_y 0 $y] {
     if { $channel == 0 } {
       set west $region_east
@@ -72,4 +139,4 @@ foreach entry $ordered {
   }
   incr count
 }
-utl::info FLW 930 "Partial sums: $count bits cross partitions, one every [format %.1f [ord::dbu_to_microns $spacing]] um, with two repeaters each."
+utl::info FLW 930 "Partial sums: $count bits cross partitions on $count of [llength $free] free TopMetal2 tracks, with two repeaters each, $::stripped_buffers placement buffers removed."

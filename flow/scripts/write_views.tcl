@@ -21,5 +21,20 @@ set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  set abstract $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # TopMetal1 holds only the supply stripes, which are pins of the abstract.
+  # Its blanket obstruction is dropped, because with it the top's global
+  # router closed TopMetal2 over the partition too, the one layer that the
+  # top has there.
+  set file [open $abstract]
+  set text [read $file]
+  close $file
+  if { ![regsub {\n    LAYER TopMetal1 ;\n     RECT [^\n]*;\n} $text "\n" text] } {
+    utl::error FLW 940 "No TopMetal1 obstruction found in $abstract."
+  }
+  set file [open $abstract w]
+  puts -nonewline $file $text
+  close $file
 }

@@ -1,0 +1,104 @@
+# timing of the whole block with both levels' netlists and parasitics, for one
+# corner and one mode: FLAT_CORNER, FLAT_MODE, FLAT_TOP, FLAT_PAIR, FLAT_REPORT
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+array set cell_lib {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+array set sram_lib {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set extraction {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib($corner).lib
+foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty $pdk/sg13g2_sram/lib/${macro}_$sram_lib($corner).lib
+}
+read_verilog $::env(FLAT_PAIR)/layout/final.v
+read_verilog $::env(FLAT_TOP)/layout/final.v
+link_design elias_acs
+
+# parasitics of the top, and of the partition once for each instance
+read_spef $::env(FLAT_TOP)/parasitics/$extraction($corner).spef
+set partitions {u_pair0 u_pair1 u_pair2 u_pair3}
+foreach instance $partitions {
+  read_spef -path $instance $::env(FLAT_PAIR)/parasitics/$extraction($corner).spef
+}
+
+source constraints/elias_acs_$mode.sdc
+if { [info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne "" } {
+  source $::env(FLAT_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+
+set report [open $::env(FLAT_REPORT) w]
+set failures 0
+proc line { text } {
+  puts $::report $text
+  puts $text
+}
+
+# whole block
+foreach {check delay} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
+  line [format "%-5s %-5s %-5s  worst %8.3f ns  total %9.3f ns" $corner $mode $check $worst $total]
+  if { $worst < 0 } {
+    incr failures
+  }
+}
+
+# paths that cross a partition's edge
+proc path_text { path } {
+  return [format "%8.3f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+foreach instance $partitions {
+  set inputs [get_pins -quiet $instance/* -filter "direction==input"]
+  set outputs [get_pins -quiet $instance/* -filter "direction==output"]
+  foreach {check delay} {setup max hold min} {
+    foreach {way pins} [list into $inputs out_of $outputs] {
+      set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+      if { [llength $paths] == 0 } {
+        line [format "%-5s %-5s %-5s  %-8s %-7s no path" $corner $mode $check $instance $way]
+        continue
+      }
+      line [format "%-5s %-5s %-5s  %-8s %-7s %s" $corner $mode $check $instance $way [path_text [lindex $paths 0]]]
+    }
+  }
+}
+
+# clock arrival at every register, top and partitions together
+set groups [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set name [get_full_name $pin]
+  set group top
+  foreach instance $partitions {
+    if { [string match $instance/* $name] } {
+      set group $instance
+    }
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" } {
+    continue
+  }
+  dict lappend groups $group $arrival
+}
+set all_arrivals {}
+dict for {group arrivals} $groups {
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr [tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]]
+  line [format "%-5s %-5s clock %-8s registers %5d  insertion %.3f to %.3f ns, mean %.3f, spread %.3f" \
+    $corner $mode $group [llength $arrivals] $low $high $mean [expr $high - $low]]
+  lappend all_arrivals {*}$arrivals
+}
+set low [tcl::mathfunc::min {*}$all_arrivals]
+set high [tcl::mathfunc::max {*}$all_arrivals]
+line [format "%-5s %-5s clock %-8s registers %5d  insertion %.3f to %.3f ns, spread %.3f" \
+  $corner $mode all [llength $all_arrivals] $low $high [expr $high - $low]]
+
+report_checks -path_delay max -group_path_count 3 -fields {input_pin slew cap} -digits 3 > $::env(FLAT_REPORT).setup
+report_checks -path_delay min -group_path_count 3 -fields {input_pin slew cap} -digits 3 > $::env(FLAT_REPORT).hold
+
+line [expr {$failures ? "FLAT TIMING FAIL $corner $mode" : "FLAT TIMING PASS $corner $mode"}]
+close $report
+exit [expr {$failures ? 1 : 0}]
