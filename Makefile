@@ -77,9 +77,20 @@ $(eval $(call stage,top-route,$(TOP_RESULTS)/4_cts.odb $(TOP_LATE) flow/scripts/
 $(eval $(call stage,top-final,$(TOP_RESULTS)/5_route.odb $(TOP_LATE) $(PAIR_RESULTS)/6_final.gds,$(STAMPS)/top-route.done $(STAMPS)/pair-final.done,\
 	$(TOP) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
 
+# hold repair on the routed top with the parasitics that sign-off extracts
+# from it, in a variant of its own
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/elias_acs/eco
+ECO_SPEF = build/signoff-top-base/parasitics
+$(eval $(call stage,top-eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_LATE) flow/scripts/eco_hold.tcl,$(STAMPS)/top-final.done,\
+	signoff run signoff/elias_acs.toml -D variant=base --only parasitics --out build/signoff-top-base -j $(ROUTE_CORES) && \
+	mkdir -p $(ECO_RESULTS) && cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
+	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.03 && \
+	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
+
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done
 place: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
-route: $(STAMPS)/pair-final.done $(STAMPS)/top-final.done
+route: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
 views: $(STAMPS)/pair-views.done
 
 check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
@@ -89,11 +100,11 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	  CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 # floorplan targets measured again on the routed layouts
-check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-final.done
+check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
 	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
-	  CHECK_ODB=$(TOP_RESULTS)/6_final.odb
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 
 # both levels to GDS, the partition's views, sign-off and the own checks;
 # this takes hours and runs outside continuous integration
@@ -103,11 +114,12 @@ signoff: route views
 # hand-off: both layouts, the partition's abstract, timing views and port
 # budgets, netlists, parasitics and the constraints of each mode
 HANDOFF = build/handoff
-handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-final.done
+handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-eco.done
 	mkdir -p $(HANDOFF)
-	for level in acs_pair elias_acs; do \
+	for layout in acs_pair/base elias_acs/eco; do \
+	  level=$${layout%/*}; \
 	  for kind in gds v spef; do \
-	    cp $(BUILD)/results/ihp-sg13g2/$$level/base/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
+	    cp $(BUILD)/results/ihp-sg13g2/$$layout/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
 	  done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_interface.sdc $(HANDOFF)/ || exit 1; \
 	done

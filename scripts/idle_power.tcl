@@ -43,6 +43,19 @@ if {$spef ne ""} {
 set cells [get_cells -filter "ref_name =~ sg13g2_*" *]
 puts "standard cells: [llength $cells]"
 
+# the clock tree's buffers, and among them those that balance the tree
+set tree_cells {}
+set delay_cells {}
+foreach cell $cells {
+  set name [get_full_name $cell]
+  if {[string match delaybuf_* $name]} {
+    lappend delay_cells $cell
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf)_} $name]} {
+    lappend tree_cells $cell
+  }
+}
+
 # root clock gate of the partition lane or of the top engine
 set root_gate [expr {$level eq "acs_pair" ? "u_lane_gate.u_cell" : "u_engine_gate.u_cell"}]
 set gated_clock [get_pins -quiet $root_gate/GCLK]
@@ -119,6 +132,8 @@ foreach window {load idle} {
 
     report_power > $report_dir/${level}_${instance}_${window}.rpt
     set power($instance,$window) [standard_cell_power $cells]
+    puts [format "PART %s %s %s clock tree %.3f mW, of which balancing delay buffers %.3f mW" $level $instance \
+            $window [expr {1e3 * [standard_cell_power $tree_cells]}] [expr {1e3 * [standard_cell_power $delay_cells]}]]
   }
 }
 

@@ -1,10 +1,13 @@
 include = "signoff/elias_acs.limits.toml"
 design = "designs/elias_acs.json"
 
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/elias_acs/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/elias_acs/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/elias_acs/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/elias_acs/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/elias_acs/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +59,40 @@ input_ns = [0.0, 5.0]
 name = "m_axis_*"
 modes = ["shift"]
 output_ns = [0.0, 5.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.flush_ack", "u_ingress.flush_request", "u_ingress.read_gray", "u_ingress.write_binary[3]", "u_ingress.write_gray"]
+reason = "Gray read and write pointers and the flush request and acknowledge of the reset handshake, each through a two-stage acs_sync; synthesis merged the top bit of the write pointer's Gray and binary forms"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cap_rst_n"]
+to = ["u_cap_rst_sync.stage1", "u_cap_rst_sync.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the capture domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset is seen in the capture domain through a two-stage acs_sync (u_core_reset_seen), which lowers s_axis_tready"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_pair*.core_rst_n"]
+modes = ["func"]
+reason = "each partition releases the reset through its own two-stage synchronizer, whose scheme is checked at the partition's own level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written"

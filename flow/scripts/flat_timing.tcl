@@ -22,11 +22,14 @@ foreach instance $partitions {
   read_spef -path $instance $::env(FLAT_PAIR)/parasitics/$extraction($corner).spef
 }
 
+# the port budgets count from the built tree, so the clocks are propagated
+# before the interface constraints are read
 source constraints/elias_acs_$mode.sdc
+set_propagated_clock [all_clocks]
+source constraints/elias_acs_interface.sdc
 if { [info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne "" } {
   source $::env(FLAT_EXTRA_SDC)
 }
-set_propagated_clock [all_clocks]
 
 set report [open $::env(FLAT_REPORT) w]
 set failures 0
@@ -42,6 +45,9 @@ foreach {check delay} {setup max hold min} {
   line [format "%-5s %-5s %-5s  worst %8.3f ns  total %9.3f ns" $corner $mode $check $worst $total]
   if { $worst < 0 } {
     incr failures
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    line [format "%-5s %-5s %-5s  worst path %s -> %s" $corner $mode $check \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
 
@@ -66,35 +72,40 @@ foreach instance $partitions {
   }
 }
 
-# clock arrival at every register, top and partitions together
-set groups [dict create]
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-  set name [get_full_name $pin]
-  set group top
-  foreach instance $partitions {
-    if { [string match $instance/* $name] } {
-      set group $instance
+# clock arrival at every register, top and partitions together, by clock
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set group top
+    foreach instance $partitions {
+      if { [string match $instance/* $name] } {
+        set group $instance
+      }
     }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
+    dict lappend groups $group $arrival
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if { $arrival eq "" } {
-    continue
+  set all_arrivals {}
+  dict for {group arrivals} $groups {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr [tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]]
+    line [format "%-5s %-5s %-8s %-8s registers %5d  insertion %.3f to %.3f ns, mean %.3f, spread %.3f" \
+      $corner $mode $clock_name $group [llength $arrivals] $low $high $mean [expr $high - $low]]
+    lappend all_arrivals {*}$arrivals
   }
-  dict lappend groups $group $arrival
+  if { [llength $all_arrivals] } {
+    set low [tcl::mathfunc::min {*}$all_arrivals]
+    set high [tcl::mathfunc::max {*}$all_arrivals]
+    line [format "%-5s %-5s %-8s %-8s registers %5d  insertion %.3f to %.3f ns, spread %.3f" \
+      $corner $mode $clock_name all [llength $all_arrivals] $low $high [expr $high - $low]]
+  }
 }
-set all_arrivals {}
-dict for {group arrivals} $groups {
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr [tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]]
-  line [format "%-5s %-5s clock %-8s registers %5d  insertion %.3f to %.3f ns, mean %.3f, spread %.3f" \
-    $corner $mode $group [llength $arrivals] $low $high $mean [expr $high - $low]]
-  lappend all_arrivals {*}$arrivals
-}
-set low [tcl::mathfunc::min {*}$all_arrivals]
-set high [tcl::mathfunc::max {*}$all_arrivals]
-line [format "%-5s %-5s clock %-8s registers %5d  insertion %.3f to %.3f ns, spread %.3f" \
-  $corner $mode all [llength $all_arrivals] $low $high [expr $high - $low]]
 
 report_checks -path_delay max -group_path_count 3 -fields {input_pin slew cap} -digits 3 > $::env(FLAT_REPORT).setup
 report_checks -path_delay min -group_path_count 3 -fields {input_pin slew cap} -digits 3 > $::env(FLAT_REPORT).hold

@@ -1,0 +1,214 @@
+Elias-ACS bus plan
+==================
+
+The top ``elias_acs`` reaches its four partitions ``u_pair0`` to ``u_pair3``
+over five kinds of bus. The command and error buses form a forward chain
+that every partition registers once in its station and passes east. Each
+partition returns its partial sum to the combiner in the top region. The
+clock and the scan chains complete the set. The floorplan places the
+partitions in a row east of the top region with 40 um channels between them
+(Elias-ACS specification, Floorplan). Each partition blocks Metal1 to
+TopMetal1, so a wire that crosses a partition must run on TopMetal2, which
+is horizontal and is shared with the top's supply stripes.
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Route
+     - Layer
+     - Repeaters
+     - Stations
+     - Cycles
+   * - command
+     - 48
+     - top to ``u_pair0``, then each partition's east pins to the next one's
+       west pins
+     - Metal3 pins, straight across each channel
+     - none
+     - one register in each partition's station
+     - 1 a hop
+   * - error
+     - 33
+     - as command
+     - as command
+     - none
+     - as command
+     - 1 a hop
+   * - partial sum of ``u_pair0``
+     - 41
+     - west pins of ``u_pair0`` to the capture registers beside the combiner
+     - Metal2 to Metal5 in the top region
+     - as the flow inserts them
+     - capture register in the top
+     - 1
+   * - partial sum of ``u_pairk``, k = 1 to 3
+     - 41 each
+     - west pins of ``u_pairk`` over the nearer partitions to the capture
+       registers
+     - TopMetal2 over the partitions, one track a bit
+     - two a bit: beside the pin and beside the top region
+     - capture register in the top
+     - 1
+   * - ``core_clk``
+     - 1 to each partition
+     - top root to each partition's west pin
+     - TopMetal2 over the nearer partitions
+     - clock buffers in the channels and the top region
+     - none
+     - insertion delay only
+   * - scan
+     - 4 to each partition
+     - top ports to each partition's west pins
+     - TopMetal2 over the nearer partitions
+     - as the flow inserts them
+     - none
+     - 1 shift cycle a flop
+
+The measured figures of the routed layout are given in the last section.
+
+Method
+------
+
+Repeaters and layers follow Optimal Repeater Insertion for N-Tier Multilevel
+Interconnect Architectures. Section II sizes each wiring tier so that its
+longest wire meets a share beta of the clock period, with beta = 0.25 on the
+first tier. Section III gives the number of repeaters on a wire as a factor
+zeta of Bakoglu's optimum, where the optimum makes the delay of each
+repeater equal to that of the wire segment it drives. Here the layers are
+fixed by the kit and the floorplan, so the method is used the other way
+round: for each bus the longest segment between repeaters is held to
+beta = 0.25 of the 10 ns period (2.5 ns), and the repeater count is taken
+from Bakoglu's optimum.
+
+For a wire of length L with resistance r and capacitance c per unit length,
+driven by repeaters of output resistance R0 and input capacitance C0, the
+optimum count is
+
+   k = L * sqrt(0.4 r c / (0.7 R0 C0))
+
+The figures are taken from the kit. TopMetal2 is 2.0 um wide at a pitch of
+4.0 um with 0.0145 ohm a square (r = 7.25 ohm/mm). Its capacitance to
+ground from the technology LEF is 0.090 fF/um (plate 3.23e-6 pF/um2 over the
+width and 4.18e-5 pF/um of fringe on each side). The repeater is
+sg13g2_buf_8, with C0 = 8.0 fF and R0 = 0.55 kOhm from the slope of its
+delay table in the slow Liberty (sg13g2_buf_4: 3.5 fF and 1.09 kOhm).
+
+For the longest return, from ``u_pair3`` at x = 4020 um to the top region at
+x = 1100 um, L is about 2.9 mm. Then 0.4 r c L^2 is 2.2 ps and
+0.7 R0 C0 is 3.1 ps, so k is about 0.8. TopMetal2 is thick enough that its
+own delay is negligible and the wire is a lumped load of about 260 fF plus
+coupling. One repeater drives the whole crossing (zeta = 1). Its delay at
+the slow corner is about 0.1 ns + 0.55 kOhm x 0.4 pF = 0.3 ns, well inside
+2.5 ns. A second repeater beside the top region isolates the crossing from
+the capture logic, and a repeater beside the pin isolates it from the
+partition's small output buffer.
+
+The command and error hops are 40 um of Metal3 across a channel. Their
+delay is that of the station's output buffer and is about 0.1 ns, so no
+repeater is needed.
+
+Tracks
+------
+
+The pins of a partition lie in the band between its two memories, about
+220 um tall, which holds about 40 TopMetal2 tracks between the supply
+stripes. 123 partial-sum bits cross ``u_pair0``, 82 cross ``u_pair1`` and
+41 cross ``u_pair2``, together with the clock and scan nets. Each crossing
+bit is therefore given a height of its own, spread evenly over the core
+(one bit every 9.7 um), and the repeater beside the top region is placed at
+that height. The repeater beside the pin drives the bit up or down in the
+channel to that height. The bits of the three partitions are interleaved,
+so every track over ``u_pair0`` carries one bit. The repeaters and the nets
+between them are excluded from timing repair, which would otherwise place
+its own buffers over the partitions and legalize them into different
+channels, so that one bit crosses a partition more than once.
+
+Both the router's capacity reduction and the TopMetal2 pitch matter here.
+A routing cell holds one or two TopMetal2 tracks, so the layer is routed at
+full capacity. A reduction of 15% rounded the capacity of half the cells
+to nothing and left the crossing overflowed.
+
+Measured
+--------
+
+The figures below are measured on the routed layout by the project's own
+bus report (``flow/scripts/report_buses.py``) and by the flat timing script
+(``scripts/flat_timing.sh``).
+
+The table gives, for each bus of each instance, the routed length of its
+longest bit from the driving register or pin to the first register that
+takes it, the longest wire between repeaters, the repeaters on that bit, the
+registers that end the bus and the layers of that bit. Commit 2160f49,
+route-1; ``runs/route-1/elias_acs_buses.txt`` holds the report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ``u_pair0``
+     - ``u_pair1``
+     - ``u_pair2``
+     - ``u_pair3``
+   * - command, path / longest wire (um)
+     - 790 / 790
+     - 41 / 41
+     - 41 / 41
+     - 41 / 41
+   * - error, path / longest wire (um)
+     - 132 / 132
+     - 41 / 41
+     - 41 / 41
+     - 41 / 41
+   * - command and error, repeaters and cycles
+     - 0, 1
+     - 0, 1
+     - 0, 1
+     - 0, 1
+   * - partial sum, path / longest wire (um)
+     - 294 / 205
+     - 2484 / 1745
+     - 3421 / 2793
+     - 4505 / 3649
+   * - partial sum, repeaters on the longest bit and cycles
+     - 3, 1
+     - 3, 1
+     - 3, 1
+     - 3, 1
+   * - ``core_clk``, path (um) and buffers from the root
+     - 3118, 18
+     - 4620, 15
+     - 5484, 9
+     - 5438, 7
+   * - ``core_clk`` on TopMetal2 (um)
+     - 0
+     - 2027
+     - 2980
+     - 2980
+
+Every command and error hop, and every partial sum, is taken by exactly one
+register, so each bus takes one cycle as planned. The partial-sum valid bit
+also feeds logic ahead of its capture register. The three repeaters of the
+longest partial-sum bits are the two placed by the flow script and one that
+timing repair added beside the capture register. The longest partial-sum
+bit of ``u_pair3`` does not cross the partitions on TopMetal2: its height
+lies near the south edge, and the router took the 19 um margin between the
+partitions and the die edge on Metal5 instead. Most crossing bits run on
+TopMetal2 (``psum_repeater_3_3_psum_i_10_out``, for example, runs 2857 um
+on TopMetal2).
+
+The longest wire between repeaters is 3649 um, of Metal4 and Metal5 along
+the die edge. At the slow corner the flat timing of the whole block
+(``scripts/flat_timing.sh`` on the route-1 layout before the hold repair)
+leaves at least 2.1 ns of setup slack and 0.39 ns of hold slack on every
+path into or out of a partition; the tightest of them are scan paths timed
+in ``func``. The partial sums are therefore well inside the share of
+beta = 0.25 of the period that the method allows.
+
+The scan buses (two inputs and two outputs for each partition) run at
+25 MHz in ``shift`` and take one shift cycle a flop. The chains pass the
+project's scan shift simulation on the final netlists of both levels.

@@ -9,67 +9,84 @@ CRC-checked and de-duplicated into messages on a 32-bit AXI4-Stream. The top
 one per antenna pair with two slot memories, is placed four times in a row
 east of it.
 
-![elias_acs placed](doc/images/elias_acs_place.png)
+![elias_acs routed](doc/images/elias_acs_route.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the sign-off run are the next work.
+The design is **not signed off**. Both levels are routed to GDS. The
+partition `acs_pair` gives SIGNOFF PASS; the top does not yet (see below).
 
 ## Targets and results
 
-| Target | Required | Result | Run, commit |
-|---|---|---|---|
-| clock, `core_clk` | 100 MHz | placed WNS 0 at both levels (ideal clocks) | place-2 at df56179 |
-| placed worst slack, slow corner | within 5% of the period | `acs_pair` +0.479 ns (place-1), `elias_acs` +0.082 ns (place-2) | place-1, place-2 at df56179 |
-| sweep | at most 540 cycles | 528 (`FIGURE sweep_cycles`) | bench `sweep_k` |
-| loop latency | at most 16, equal for all four | 13 by the specified schedule; not yet measured on the layout | |
-| cells, `acs_pair` | about 15,000 | 17,552 after synthesis (`LANE_MULTS` = 2) | place-1 |
-| cells, `elias_acs` own | about 15,000 | 30,477 after synthesis, including about 6,000 synthesis buffers | place-2 at df56179 |
-| partition utilization | 52% | 52.6% at placement | place-1, place-2 at df56179 |
-| partition aspect | about 1.3 | 1.302 (900 x 1171.8 um) | place-1 |
-| channels | at most 40 um | 39.84 um | place-1 |
-| setup and hold, OCV, both modes | signed off | not run | |
-| static IR drop | 1.5% per level | not run | |
-| idle standard-cell power | at most 15% of full load | not run; the bench gives both windows | |
-| separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | model, runs/model_separation.rst |
+Figures are from run route-1 (runs/route-1.rst). The layouts were built by
+`make route` at commit 2160f49 and the top's hold repair at the commit that
+carries this README; the RTL is unchanged since df56179.
 
-place-1 ran on the working tree just before commit ed87de3 and place-2 on
-commit df56179; the partition was not rerun in place-2 because its RTL had
-not changed (runs/place.rst). The bench figures are from the commit that carries this
-README.
+| Target | Required | Result | Source |
+|---|---|---|---|
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 28 checks | runs/route-1/acs_pair_signoff.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | not yet: see Open | runs/route-1/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.524 ns; `elias_acs` met in every mode and corner | signoff |
+| hold, every corner | 0 or better | `acs_pair` +0.029 ns (fast); `elias_acs` see Open | signoff |
+| flat timing across both levels | closes | setup +0.511 ns (slow); hold -0.226 ns at the `m_axis_tready` port | `scripts/flat_timing.sh`, before the top's hold repair |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, both multiplier builds | `scripts/loop_latency.sh` |
+| sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 8.2%; `elias_acs` 32.7% | `scripts/idle_power.sh` |
+| static IR drop | 1.5% a level | `acs_pair` 0.053% | signoff |
+| partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
+| partition utilization | 52% | 52.4% at placement, 57.0% routed (cells over the core left free by the memories and halos) | floorplan check |
+| top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
+| channels | at most 40 um | 39.84 um | floorplan check |
+| cells, `acs_pair` | about 15,000 | 17,550 after synthesis, 19,353 placed | signoff |
+| cells, `elias_acs` own | about 15,000 | about 30,500 after synthesis | runs/place.rst |
+| scan chains | every chain shifts | 2 partition and 11 top chains pass | `scripts/scan_shift.sh` |
+| separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
 
-Closed: specification, interface, integration notes and review table
-(doc/); bit-exact reference model and AIS stimulus generator (model/); the
-RTL of both levels at full size; the self-checking testbench with twelve
-runs that pass in both multiplier builds (coverage passes at both levels);
-the four-state simulation;
-constraints by mode; the flow through placement of both levels; the
-floorplan check; CI.
+Closed: specification, interface, integration notes, bus plan and review
+table (doc/); the bit-exact reference model and stimulus generator; the RTL
+of both levels at full size; the top's bench (twelve runs, both multiplier
+builds) and the partition's own bench; the flow of both levels to GDS with
+the partition's routed views; the partition's sign-off; the project's own
+scripts for scan shift, loop latency, idle power, flat timing, the bus report
+and the floorplan and layout checks; CI.
 
-Open, each listed in signoff/pending where the sign-off tool judges it:
+RTL freeze: the RTL is frozen at commit df56179 (the RTL files have not
+changed since). A later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit and its run record.
 
-- Mutants: the bench catches 26 of 30 and 13 of 20 control mutants of the
-  partition (control bar 14) and 25 of 30 (bar 26) and 18 of 20 of the top.
-  The partition's control survivors (valids never reset, the lane gate held
-  open, the reset synchronizer) change nothing at the top's ports, so a
-  bench at the partition's own ports is the next step.
-- The top's cell count is above its estimate (runs/place.rst).
-- Clock trees, routing, GDS, the sign-off run, flat timing, loop latency,
-  IR drop, idle power and the bus plan.
+Open, each listed in signoff/pending:
+
+- The top's sign-off (signoff/pending lists each failing check with its
+  figure).
+- Idle power of the top: 32.7% against 15%. Of the 8.0 mW idle, 5.5 mW is
+  the ungated part of the top's clock tree, 2.7 mW of it the buffers that
+  balance the top's registers against the partitions' 2 ns insertion delay.
+  Meeting the limit needs a root clock gate for the covariance, dispatch and
+  job units, and a balance that does not toggle in idle.
+- Flat timing: hold at the message-stream ports when the mean clock arrival
+  is taken over both levels' registers.
+- Mutants of the top: 25 of 30 (bar 26). At a release only the top's bench
+  counts, and it catches 13 of 20 control mutants of the partition (bar 14);
+  the partition's own bench, an extra bench, catches 20 of 20.
+- The top's cell count is about twice its estimate (runs/place.rst).
+- DRC density was not checked by signoff (its note); no fill for metal
+  density is inserted beyond the flow's own.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off), and OpenROAD-flow-scripts, Yosys
-with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
-with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
+Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
+| `make route` | both levels to GDS, with the partition's views and the top's hold repair |
+| `make signoff` | `make route`, then signoff at both levels and the project's own checks (scripts/signoff.sh); hours, outside CI |
+| `make handoff` | GDS, netlists, parasitics, the partition's abstract and timing views, and the constraints by mode, in build/handoff |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the twelve bench runs in one build (`long` adds the largest configuration) |
 | `tb/xcheck.sh` | the four-state simulation in Icarus |
