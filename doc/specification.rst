@@ -698,3 +698,8 @@ The RTL is SystemVerilog, one module per file. The sizing parameter
 ``ACS_LANE_MULTS``), because the hardened partition is instantiated without
 a parameter override. Two multipliers give about 15,000 partition cells and
 are the delivered build.
+
+The RTL is frozen at commit df56179, after the first pass of both levels to
+GDS and through sign-off. A later change to any file under ``rtl/`` needs a
+reason from a report, a review finding or a failing test, which is given in
+its commit message and in the record of the run that follows it.

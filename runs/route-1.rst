@@ -133,3 +133,94 @@ may not add a diode to a net marked dont-touch (ODB-0373), so the partial
 sums' repeaters are released before global routing, and repair buffers on
 nets over a partition were out of the legalizer's default reach, so the
 stage's legalizations get the reach of placement (1,000 sites, 200 rows).
+
+Top sign-off and hold repair
+----------------------------
+
+The top's first sign-off run, on the layout of ``make route`` without the
+hold repair, passed every check it reached except two. Crossings listed
+2,099 crossings with no entry, which the configuration now lists by scheme
+(Gray pointers and handshake through ``acs_sync``, the two reset
+synchronizers, the partitions' resets, and the FIFO words as qualified
+data). Hold failed at 20 endpoints, by 0.098 ns at worst at the fast corner
+and by 0.044 ns at the slow corner, on paths that the flow's hold repair had
+met with its own parasitics. The run was stopped after LVS and static IR
+drop had passed, to judge the repaired layout instead.
+
+The hold repair (``flow/scripts/eco_hold.tcl``, the ``top-eco`` stage of
+the Makefile) times the routed top with the parasitics that sign-off
+extracts from it, repairs hold with a margin of 0.03 ns, reroutes the 151
+nets whose cells were added or moved and writes the variant ``eco``::
+
+   worst slack min -0.098
+   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0950] Hold repair changed or moved cells on 151 nets.
+
+The detailed route of the repaired top ended with no violation. Sign-off of
+the repaired layout then left one endpoint, the scan input of the core reset
+synchronizer's second stage (``u_core_rst_sync.stage2/SCD``, driven by
+``u_combiner.capture3_valid``), at -0.094 ns at the fast corner, which
+``repair_timing`` had not mended. The stage now puts delay cells on the pin
+of any endpoint that ``repair_timing`` leaves below the margin::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0951] 1 delay cells added where repair_timing left hold below the margin, 0 endpoints still below it.
+   worst slack min 0.032
+   [INFO FLW-0950] Hold repair changed or moved cells on 155 nets.
+
+This second repair also routed with no violation, and it is the layout that
+the last whole sign-off run judged (runs/route-1/elias_acs_signoff.txt).
+That run found one net that the repair had rerouted above the antenna limit
+(``net1441`` on Metal3, ratio 209.6 against 200). The stage now repeats
+antenna repair and detailed routing after its reroute until
+``check_antennas`` is clean (one round here), and sign-off's antenna,
+routing, placement and slack checks pass on that layout
+(``--only antenna,routing,slack,placement``, setup +0.516 ns, hold
++0.028 ns); a whole run of it is still to come.
+
+Idle power
+----------
+
+``scripts/idle_power.sh`` on the routed netlists and their parasitics
+(before the hold repair, typical corner) gives::
+
+   LEVEL acs_pair u_pair3 load 21.729 mW idle 1.782 mW ratio 8.2 % limit 15 % PASS
+   LEVEL elias_acs top load 24.489 mW idle 8.004 mW ratio 32.7 % limit 15 % FAIL
+   PART elias_acs top idle clock tree 5.490 mW, of which balancing delay buffers 2.687 mW
+
+The top misses the limit. Its lanes and engine stop as specified (the
+engine gate pulses in none of the idle cycles), but the ungated part of its
+clock tree takes 5.5 mW in idle, 2.7 mW of it in the buffers that the tree
+builder added to delay the top's registers by the partitions' insertion
+delay (about 2 ns at the slow corner). The rest of the idle power is
+covariance, dispatch, ingress and the message queue, which run in idle by
+definition. Without the balancing buffers the top would still read about
+25%. A root clock gate for the covariance, dispatch and job units and a balance that
+does not toggle in idle are the next steps; both change the RTL or the
+clock structure and were not made in this run.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times both netlists together with every
+instance's parasitics from the levels' own sign-off runs, at the slow and
+fast corners in both modes. On the layout before the hold repair it found
+hold at -0.226 ns at the ``m_axis_tready`` port (slow corner, ``func``),
+where the flat port budgets count from the mean clock arrival over the
+registers of both levels. On the repaired layout every corner and mode
+passes (runs/route-1/flat_timing.txt)::
+
+   slow  func  setup  worst    0.516 ns  total     0.000 ns
+   slow  func  hold   worst    0.176 ns  total     0.000 ns
+   fast  func  setup  worst    3.364 ns  total     0.000 ns
+   fast  func  hold   worst    0.028 ns  total     0.000 ns
+   slow  func  core_clk top      registers  3845  insertion 3.904 to 4.595 ns, mean 4.158, spread 0.691
+   slow  func  core_clk u_pair0  registers  1248  insertion 4.037 to 4.282 ns, mean 4.187, spread 0.245
+   slow  func  core_clk u_pair3  registers  1248  insertion 3.145 to 3.390 ns, mean 3.294, spread 0.245
+
+Every path across a partition's edge has at least 0.39 ns of hold slack at
+the slow corner and 0.058 ns at the fast corner. The partitions' registers
+arrive 0.9 ns apart from ``u_pair0`` to ``u_pair3``, because each lies
+further from the root along the spine. The chain runs west to east, so each
+hop gains hold and loses setup.

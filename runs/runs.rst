@@ -3,9 +3,11 @@ Runs
 
 Each row is one flow run of one level. Slack is at the slow corner (1.08 V,
 125 C) with scan flops, clock gates, 5% OCV derates and 3% setup
-uncertainty, with ideal clocks before the clock tree. Hold, overflow and DRC
-are not measured before routing. Area is the standard-cell and macro area
-after synthesis. A run that decided something has a record beside this
+uncertainty, with ideal clocks before the clock tree and from sign-off's
+extracted parasitics after routing. Hold is at the fast corner. Overflow is
+the global router's, DRC the sign-off deck's. Area is the standard-cell and
+macro area after synthesis; cells after routing are placed cells without
+fill. A run that decided something has a record beside this
 table.
 
 .. list-table::
@@ -63,3 +65,29 @@ table.
      - 30,477
      - 647,481
      - Placement of both levels
+   * - route-1
+     - ``acs_pair``
+     - df56179
+     - GDS, SIGNOFF PASS
+     - 0
+     - 0
+     - +0.524
+     - +0.029
+     - 0
+     - 0
+     - 19,353
+     - 750,546
+     - First full pass to GDS
+   * - route-1
+     - ``elias_acs``
+     - df56179
+     - GDS after the hold repair, sign-off open
+     - 0
+     - 0
+     - +0.516
+     - +0.028
+     - 0
+     - 0
+     - 33,172
+     - 647,481
+     - First full pass to GDS

@@ -17,9 +17,9 @@ esac
 
 results=build/flow/results/ihp-sg13g2
 pair_netlist=${PAIR_NETLIST:-$results/acs_pair/base/6_final.v}
-top_netlist=${TOP_NETLIST:-$results/elias_acs/base/6_final.v}
+top_netlist=${TOP_NETLIST:-$results/elias_acs/eco/6_final.v}
 pair_spef=${PAIR_SPEF-$results/acs_pair/base/6_final.spef}
-top_spef=${TOP_SPEF-$results/elias_acs/base/6_final.spef}
+top_spef=${TOP_SPEF-$results/elias_acs/eco/6_final.spef}
 pair_lib=${PAIR_LIB-build/flow/views/acs_pair_typ.lib}
 work=${POWER_DIR:-build/power/run}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 level=${1:-}
 results=build/flow/results/ihp-sg13g2
 pair_netlist=${SCAN_PAIR_NETLIST:-$results/acs_pair/base/6_final.v}
-top_netlist=${SCAN_TOP_NETLIST:-$results/elias_acs/base/6_final.v}
+top_netlist=${SCAN_TOP_NETLIST:-$results/elias_acs/eco/6_final.v}
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 work=build/scan/$level${SCAN_BREAK:+-broken}

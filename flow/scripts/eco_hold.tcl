@@ -19,6 +19,26 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing leaves some endpoints (RSZ-0064), such as a scan input whose
+# driver also has setup-critical loads; each gets delay cells on its own pin
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set net [get_nets -of_objects $endpoint]
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [get_full_name $net] \
+      -load_pins [get_full_name $endpoint] -buffer_name eco_hold_delay -net_name eco_hold_net
+    incr added
+  }
+}
+set left [llength [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1]]
+utl::info FLW 951 "$added delay cells added where repair_timing left hold below the margin, $left endpoints still below it."
+report_worst_slack -min -digits 3
 detailed_placement
 
 # every net of a new or moved cell is routed again
@@ -44,7 +64,14 @@ dict for {name net} $touched {
 utl::info FLW 950 "Hold repair changed or moved cells on [dict size $touched] nets."
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted nets can break the antenna rule again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

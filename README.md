@@ -12,31 +12,37 @@ east of it.
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-partition `acs_pair` gives SIGNOFF PASS; the top does not yet (see below).
+partition `acs_pair` gives SIGNOFF PASS. The top's last whole run passed 28
+checks and missed two: one antenna ratio of 209.6 against 200, which the
+hold-repair stage now repairs (antenna, routing and slack pass on that
+layout), and the mutant bar (25 of 30 against 26). Its idle power is 32.7%
+against 15%.
 
 ## Targets and results
 
-Figures are from run route-1 (runs/route-1.rst). The layouts were built by
-`make route` at commit 2160f49 and the top's hold repair at the commit that
-carries this README; the RTL is unchanged since df56179.
+Figures are from run route-1 (runs/route-1.rst), on layouts built by the
+flow of the commit that carries this README (the partition and the top's
+placement, tree and routing by that of 2160f49, which they share); the RTL
+is unchanged since df56179.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
 | `acs_pair` sign-off | SIGNOFF PASS | PASS, 28 checks | runs/route-1/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | not yet: see Open | runs/route-1/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.524 ns; `elias_acs` met in every mode and corner | signoff |
-| hold, every corner | 0 or better | `acs_pair` +0.029 ns (fast); `elias_acs` see Open | signoff |
-| flat timing across both levels | closes | setup +0.511 ns (slow); hold -0.226 ns at the `m_axis_tready` port | `scripts/flat_timing.sh`, before the top's hold repair |
+| `elias_acs` sign-off | SIGNOFF PASS | 28 checks pass; antenna (fixed, see above) and mutants open | runs/route-1/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.524 ns; `elias_acs` +0.516 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.029 ns; `elias_acs` +0.028 ns (fast corner) | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners: setup +0.516 ns (slow), hold +0.028 ns (fast) | `scripts/flat_timing.sh` |
 | loop latency | at most 16, equal for all four | 13 cycles in all four instances, both multiplier builds | `scripts/loop_latency.sh` |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 8.2%; `elias_acs` 32.7% | `scripts/idle_power.sh` |
-| static IR drop | 1.5% a level | `acs_pair` 0.053% | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 8.2%; `elias_acs` 32.7% (before the hold repair) | `scripts/idle_power.sh` |
+| static IR drop | 1.5% a level | `acs_pair` 0.053%; `elias_acs` 0.135% | signoff |
+| DRC, LVS | clean | clean at both levels | signoff |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
 | partition utilization | 52% | 52.4% at placement, 57.0% routed (cells over the core left free by the memories and halos) | floorplan check |
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,550 after synthesis, 19,353 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | about 30,500 after synthesis | runs/place.rst |
+| cells, `elias_acs` own | about 15,000 | 30,471 after synthesis (24,785 without buffers and ties), 33,172 placed | signoff |
 | scan chains | every chain shifts | 2 partition and 11 top chains pass | `scripts/scan_shift.sh` |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
@@ -56,15 +62,14 @@ finding or a failing test, given in its commit and its run record.
 
 Open, each listed in signoff/pending:
 
-- The top's sign-off (signoff/pending lists each failing check with its
-  figure).
+- The top's sign-off: a whole run of the layout with the antenna repair, and
+  the mutant bar (signoff/pending lists each with its figure).
 - Idle power of the top: 32.7% against 15%. Of the 8.0 mW idle, 5.5 mW is
   the ungated part of the top's clock tree, 2.7 mW of it the buffers that
   balance the top's registers against the partitions' 2 ns insertion delay.
-  Meeting the limit needs a root clock gate for the covariance, dispatch and
-  job units, and a balance that does not toggle in idle.
-- Flat timing: hold at the message-stream ports when the mean clock arrival
-  is taken over both levels' registers.
+  Without them it would read about 25%. Meeting the limit needs a root clock
+  gate for the covariance, dispatch and job units, and a balance that does
+  not toggle in idle.
 - Mutants of the top: 25 of 30 (bar 26). At a release only the top's bench
   counts, and it catches 13 of 20 control mutants of the partition (bar 14);
   the partition's own bench, an extra bench, catches 20 of 20.
