@@ -169,15 +169,20 @@ of any endpoint that ``repair_timing`` leaves below the margin::
    worst slack min 0.032
    [INFO FLW-0950] Hold repair changed or moved cells on 155 nets.
 
-This second repair also routed with no violation, and it is the layout that
-the last whole sign-off run judged (runs/route-1/elias_acs_signoff.txt).
-That run found one net that the repair had rerouted above the antenna limit
-(``net1441`` on Metal3, ratio 209.6 against 200). The stage now repeats
-antenna repair and detailed routing after its reroute until
-``check_antennas`` is clean (one round here), and sign-off's antenna,
-routing, placement and slack checks pass on that layout
-(``--only antenna,routing,slack,placement``, setup +0.516 ns, hold
-+0.028 ns); a whole run of it is still to come.
+This second repair also routed with no violation. A whole sign-off run of
+it found one net that the repair had rerouted above the antenna limit
+(``net1441`` on Metal3, ratio 209.6 against 200), and passed every other
+check but the mutant bar. The stage now repeats antenna repair and detailed
+routing after its reroute until ``check_antennas`` is clean (one round
+here). The whole sign-off run of that layout gives SIGNOFF OPEN, with 30
+checks passed and only the mutant bar open
+(runs/route-1/elias_acs_signoff.txt)::
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN elias_acs (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
 Idle power
 ----------

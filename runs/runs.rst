@@ -81,13 +81,13 @@ table.
    * - route-1
      - ``elias_acs``
      - df56179
-     - GDS after the hold repair, sign-off open
+     - GDS after the hold repair, SIGNOFF OPEN (mutants)
      - 0
      - 0
      - +0.516
      - +0.028
      - 0
      - 0
-     - 33,172
+     - 33,173
      - 647,481
      - First full pass to GDS

@@ -12,11 +12,9 @@ east of it.
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-partition `acs_pair` gives SIGNOFF PASS. The top's last whole run passed 28
-checks and missed two: one antenna ratio of 209.6 against 200, which the
-hold-repair stage now repairs (antenna, routing and slack pass on that
-layout), and the mutant bar (25 of 30 against 26). Its idle power is 32.7%
-against 15%.
+partition `acs_pair` gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 30
+checks pass and the mutant bar is missed (25 of 30 against 26). Its idle
+power is 32.7% against 15%.
 
 ## Targets and results
 
@@ -28,7 +26,7 @@ is unchanged since df56179.
 | Target | Required | Result | Source |
 |---|---|---|---|
 | `acs_pair` sign-off | SIGNOFF PASS | PASS, 28 checks | runs/route-1/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | 28 checks pass; antenna (fixed, see above) and mutants open | runs/route-1/elias_acs_signoff.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | OPEN: 30 checks pass, mutants open | runs/route-1/elias_acs_signoff.txt |
 | setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.524 ns; `elias_acs` +0.516 ns | signoff |
 | hold, every corner, both modes | 0 or better | `acs_pair` +0.029 ns; `elias_acs` +0.028 ns (fast corner) | signoff |
 | flat timing across both levels | closes | closes in both modes at both corners: setup +0.516 ns (slow), hold +0.028 ns (fast) | `scripts/flat_timing.sh` |
@@ -42,7 +40,7 @@ is unchanged since df56179.
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,550 after synthesis, 19,353 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,471 after synthesis (24,785 without buffers and ties), 33,172 placed | signoff |
+| cells, `elias_acs` own | about 15,000 | 30,471 after synthesis (24,785 without buffers and ties), 33,173 placed | signoff |
 | scan chains | every chain shifts | 2 partition and 11 top chains pass | `scripts/scan_shift.sh` |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
@@ -62,15 +60,14 @@ finding or a failing test, given in its commit and its run record.
 
 Open, each listed in signoff/pending:
 
-- The top's sign-off: a whole run of the layout with the antenna repair, and
-  the mutant bar (signoff/pending lists each with its figure).
 - Idle power of the top: 32.7% against 15%. Of the 8.0 mW idle, 5.5 mW is
   the ungated part of the top's clock tree, 2.7 mW of it the buffers that
   balance the top's registers against the partitions' 2 ns insertion delay.
   Without them it would read about 25%. Meeting the limit needs a root clock
   gate for the covariance, dispatch and job units, and a balance that does
   not toggle in idle.
-- Mutants of the top: 25 of 30 (bar 26). At a release only the top's bench
+- Mutants of the top: 25 of 30 (bar 26), the only check of the top's
+  sign-off that is open. At a release only the top's bench
   counts, and it catches 13 of 20 control mutants of the partition (bar 14);
   the partition's own bench, an extra bench, catches 20 of 20.
 - The top's cell count is about twice its estimate (runs/place.rst).
