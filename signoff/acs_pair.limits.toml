@@ -20,3 +20,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+min = 1080000
+max = 1110000

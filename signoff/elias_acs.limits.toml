@@ -52,3 +52,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 540
+
+[[goal]]
+figure = "die_area_um2"
+min = 6000000
+max = 6150000
