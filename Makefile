@@ -68,8 +68,8 @@ $(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_fl
 	$(TOP) do-place do-3_6_place_repair_timing && \
 	$(TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
 
-TOP_LATE = $(TOP_SETTINGS) flow/late.mk
-$(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
+TOP_LATE = $(TOP_SETTINGS) flow/late.mk flow/elias_acs/late.mk
+$(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl flow/elias_acs/clock_partitions.tcl flow/elias_acs/clock_trunk.tcl flow/elias_acs/clock_balance.tcl flow/elias_acs/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 	$(TOP) NUM_CORES=$(ROUTE_CORES) do-cts))
 $(eval $(call stage,top-route,$(TOP_RESULTS)/4_cts.odb $(TOP_LATE) flow/scripts/global_route.tcl flow/elias_acs/global_route.tcl,$(STAMPS)/top-cts.done,\

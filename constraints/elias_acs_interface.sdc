@@ -27,8 +27,8 @@ set_input_delay {*}$core_edge -max 5.000 [get_ports m_axis_tready]
 set_input_delay {*}$core_edge -min 0.000 [get_ports m_axis_tready]
 
 # scan ports, chain 0 on cap_clk and the others on core_clk
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_edge -max 4.000 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.000 $core_scan_inputs
 set_output_delay {*}$core_edge -max 4.000 $core_scan_outputs

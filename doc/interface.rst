@@ -83,12 +83,12 @@ Every port is on the west edge of the die.
      -
      - ``shift`` mode only
      - scan shift enable, test mode
-   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - in, out
      -
      - ``shift`` mode only
-     - chain 0 ``cap_clk``; chains 1 and 2 top ``core_clk``; chains 3 + 2k
-       and 4 + 2k those of ``u_pairk``
+     - chain 0 ``cap_clk``; chains 1, 2 and 11 to 14 top ``core_clk``;
+       chains 3 + 2k and 4 + 2k those of ``u_pairk``
 
 Both streams follow AXI4-Stream: a transfer happens in a cycle with TVALID
 and TREADY high, a source holds TVALID and its data until the transfer, and

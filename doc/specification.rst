@@ -448,27 +448,82 @@ cycles when instants of both channels arrive together.
 Clocks and power
 ----------------
 
-``core_clk`` has a root clock gate (``acs_clock_gate``, an sg13g2_slgcp_1)
-for the lane of each partition and one for the top's engine (sequencer,
-combiner, re-detector and message writer). Station, capture, dispatch,
-covariance, ingress, the job records, the status counts and the message
-queue are outside those gates. Register banks with a load enable get clock
-gates from synthesis, whose test enable is ``scan_en``.
+Every register of ``core_clk`` sits behind a root clock gate
+(``acs_clock_gate``, an sg13g2_slgcp_1, whose test enable is ``scan_mode``).
+A gate whose enable is tied to 1 clocks what must see every edge. Because
+every branch then starts with the same cell, the tree builder balances a
+handful of gates and needs no delay buffers in front of leaf clusters.
+Register banks with a load enable get further clock gates from synthesis
+behind the root gates, whose test enable is ``scan_en``.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_always_gate``
+     - ``u_core_rst_sync``, the ``core_clk`` side of ``u_ingress``
+     - 1
+   * - ``u_dispatch_gate``
+     - ``u_dispatch``
+     - a beat taken, ``flush``, ``inst_ready`` or dispatch busy
+   * - ``u_covar_gate``
+     - ``u_covariance``, ``u_covar_mem``
+     - ``inst_valid``, ``col_req`` or covariance busy
+   * - ``u_record_gate``
+     - ``u_job_table``, ``u_status_counts``
+     - ``slot_start``, ``slot_done``, ``job_take``, any event, ``counts_clear``
+   * - ``u_queue_gate``
+     - ``u_msg_queue``, ``u_msg_mem``
+     - ``push_valid`` or queue busy
+   * - ``u_launch_gate``
+     - ``u_cmd_launch``
+     - ``seq_valid``, ``samp_valid`` or launch busy
+   * - ``u_engine_gate``
+     - sequencer, combiner, re-detector and message writer
+     - ``job_valid`` or either engine busy flag
+   * - ``u_free_gate`` (``acs_pair``)
+     - reset synchronizer, station, ``lane_hold``, port A of both slot memories
+     - 1
+   * - ``u_lane_gate`` (``acs_pair``)
+     - lane, port B of both slot memories
+     - a sweep, a seed for the pair or an error at the station, or ``lane_hold``
+
+No enable is registered, so the edge of the cycle in which a request is first
+seen already passes. The rule for every gate is that its enable is 1 on each
+edge on which a register of the gated unit would change, and that no request
+to the unit is valid while it is 0. Each busy flag is built from the unit's
+own registers, which hold while the gate is closed:
+
+* Dispatch is busy while it holds a malformed-packet event, checks a packet,
+  starts a slot, or has samples of an instant left to send or an instant
+  that covariance has not taken. A first beat held for its second needs no
+  edge until that beat or a flush arrives, and both are in the enable.
+* Covariance is busy during a read-modify-write (74 cycles an instant), while
+  a column read waits or is in flight, and while ``col_valid`` is high. Its
+  memory enables are cleared on the last edge of that time.
+* The job table and the status counts change only on the events in their
+  enable, and an abandon flag clears on the edge after it is set, which its
+  own event opens.
+* The message queue is busy while a committed word has not been sent
+  (``sent_pointer`` differs from ``commit_pointer``), so the gate is open for
+  as long as ``m_axis_tvalid`` is 1, whatever ``m_axis_tready`` does.
+* Command launch is busy until its start-up count ends and while
+  ``cmd_valid`` is 1, which clears on the edge after a launch.
 
 The lane gate opens while the station holds a sweep, a seed for its pair or
-a valid error, and stays open while a hold counter in ``acs_pair`` (outside
-the gate) runs down. A sweep loads the counter with 529 (1040 with
+a valid error, and stays open while a hold counter in ``acs_pair`` (behind
+the free gate) runs down. A sweep loads the counter with 529 (1040 with
 ``LANE_MULTS`` = 1), which covers the edge that loads the last update. An
-error alone raises it to at least 2. Port A of each slot memory runs on the
-ungated clock and port B on the lane clock, so the read launch, the port B
-registers and the read registers share one gated tree.
+error alone raises it to at least 2. Port B of each slot memory is on the
+lane clock, so the read launch, the port B registers and the read registers
+share one gated tree.
 
 The engine gate is open while the job table holds a job or the sequencer or
 re-detector is busy. The two busy flags are registers inside the gate. This
 is safe because each flag stays set until its own work is done, and new work
 reaches the engine only from the job table, whose flag opens the gate first.
-The sequencer takes a job in the cycle it sees it, so the enable is not
-registered.
 
 Idle means capture and covariance running on both channels while the lanes
 and the re-detector wait. The idle standard-cell power must be at most 15% of

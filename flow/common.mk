@@ -45,7 +45,5 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 include flow/late.mk

@@ -23,8 +23,8 @@ module elias_acs (
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [10:0] scan_in,
-  output logic [10:0] scan_out
+  input  logic [14:0] scan_in,
+  output logic [14:0] scan_out
 );
 
   // inputs through signals of their own
@@ -42,7 +42,7 @@ module elias_acs (
   logic        m_axis_tready_net /*verilator public_flat_rw*/;
   logic        scan_en_net /*verilator public_flat_rw*/;
   logic        scan_mode_net /*verilator public_flat_rw*/;
-  logic [10:0] scan_in_net /*verilator public_flat_rw*/;
+  logic [14:0] scan_in_net /*verilator public_flat_rw*/;
 
   assign core_clk_net = core_clk;
   assign cap_clk_net = cap_clk;

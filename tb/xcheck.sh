@@ -8,7 +8,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=${RTL_FILES:--f rtl/files.f}
 mkdir -p $work
 
-iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o $work/xcheck.vvp \
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s xcheck_tb -o $work/xcheck.vvp \
   $rtl \
   $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

@@ -22,8 +22,8 @@ module xcheck_tb;
   reg         m_axis_tready;
   reg         scan_en;
   reg         scan_mode;
-  reg  [10:0] scan_in;
-  wire [10:0] scan_out;
+  reg  [14:0] scan_in;
+  wire [14:0] scan_out;
 
   elias_acs dut (
     .core_clk      (core_clk),
@@ -153,7 +153,7 @@ module xcheck_tb;
     m_axis_tready = 1'b1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = 11'd0;
+    scan_in = 15'd0;
     skip_reset = $test$plusargs("skip_reset");
     if (!$value$plusargs("reset_ns=%f", reset_length))
       reset_length = RESET_LENGTH;

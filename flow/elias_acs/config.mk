@@ -44,7 +44,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/elias_acs/global_route.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 
 # scan
-export SCAN_CHAINS = scan_in[0] scan_out[0] cap_clk scan_in[1] scan_out[1] core_clk scan_in[2] scan_out[2] core_clk
+export SCAN_CHAINS = scan_in[0] scan_out[0] cap_clk scan_in[1] scan_out[1] core_clk scan_in[2] scan_out[2] core_clk \
+  scan_in[11] scan_out[11] core_clk scan_in[12] scan_out[12] core_clk scan_in[13] scan_out[13] core_clk \
+  scan_in[14] scan_out[14] core_clk
 
 # the routed partition's layout goes into the top's GDS
 export ADDITIONAL_GDS += build/flow/results/ihp-sg13g2/acs_pair/base/6_final.gds
+include flow/elias_acs/late.mk

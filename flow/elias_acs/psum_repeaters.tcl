@@ -82,9 +82,13 @@ foreach supply [$block getNets] {
   }
 }
 set clearance [expr [$layer getWidth] / 2 + [$layer getSpacing]]
+# Tracks within 20 um of the core's north and south edges are left out. A
+# bit there was routed through the margin beside the partitions on Metal4
+# and Metal5, and global_route.tcl now closes that margin below TopMetal2.
+set edge [ord::microns_to_dbu 20]
 set free {}
 foreach track [[$block findTrackGrid $layer] getGridY] {
-  if { $track < [$core yMin] || $track > [$core yMax] } {
+  if { $track < [$core yMin] + $edge || $track > [$core yMax] - $edge } {
     continue
   }
   set clear 1

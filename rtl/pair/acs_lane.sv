@@ -103,6 +103,10 @@ module acs_lane #(
         read_phase <= !read_phase;
       end
     end
+
+    // The shared multiplier takes beam operands while the read register holds a
+    // sample, so an error in such a cycle would take the multiplier from the beam.
+    error_in_beam_cycle: assert property (@(posedge clk) !(err_valid && sample_valid));
   end
 
   // read registers beside the macros

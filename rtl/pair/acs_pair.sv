@@ -34,6 +34,7 @@ module acs_pair #(
   localparam int HOLD_BITS = (LANE_MULTS == 2) ? 10 : 11;
 
   logic rst_n;
+  logic free_clk;
   logic lane_clk;
   logic lane_wake;
   logic lane_enable;
@@ -50,15 +51,25 @@ module acs_pair #(
   // scan chains are stitched after placement
   assign scan_out = 2'b00;
 
+  // free-running clock
+  // The gate never closes. It puts station, capture and port A behind the same
+  // kind of cell as the lane, so the tree balances two gates and no leaves.
+  acs_clock_gate u_free_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_mode),
+    .gated_clk   (free_clk)
+  );
+
   acs_reset_sync u_reset_sync (
-    .clk       (core_clk),
+    .clk       (free_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (rst_n)
   );
 
   acs_station u_station (
-    .clk           (core_clk),
+    .clk           (free_clk),
     .rst_n         (rst_n),
     .cmd_in_valid  (cmd_in_valid),
     .cmd_in_op     (cmd_in_op),
@@ -93,7 +104,7 @@ module acs_pair #(
                   || err_out_valid;
 
   // a lone error still needs two more edges to reach the weights
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_hold <= '0;
     end else if (cmd_out_valid && cmd_out_op == 3'd4) begin
@@ -139,7 +150,7 @@ module acs_pair #(
   // port B runs on the lane clock, so the macro's read launch and the read
   // register sit on the same gated tree
   acs_slot_mem u_slot_mem0 (
-    .write_clk     (core_clk),
+    .write_clk     (free_clk),
     .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -150,7 +161,7 @@ module acs_pair #(
   );
 
   acs_slot_mem u_slot_mem1 (
-    .write_clk     (core_clk),
+    .write_clk     (free_clk),
     .write_enable  (write_enable[1]),
     .write_address (write_address),
     .write_data    (write_data),

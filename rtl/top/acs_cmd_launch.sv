@@ -17,7 +17,9 @@ module acs_cmd_launch (
   output logic        cmd_valid,
   output logic [2:0]  cmd_op,
   output logic [11:0] cmd_addr,
-  output logic [31:0] cmd_data
+  output logic [31:0] cmd_data,
+
+  output logic        busy
 );
 
   // The partitions leave reset up to one cycle apart, so the bus stays quiet
@@ -29,6 +31,7 @@ module acs_cmd_launch (
     open       = quiet_count[3];
     seq_ready  = open;
     samp_ready = open && !seq_valid;
+    busy       = !open || cmd_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,13 +23,15 @@ module acs_covariance (
   output logic         mem_write,
   output logic [7:0]   mem_address,
   output logic [63:0]  mem_write_data,
-  input  logic [63:0]  mem_read_data
+  input  logic [63:0]  mem_read_data,
+
+  output logic         busy
 );
 
   localparam logic [6:0] LAST_STEP = 7'd73;
 
   // read-modify-write sequence
-  logic        busy;
+  logic        rmw_busy;
   logic [6:0]  step;
   logic [2:0]  row;
   logic [2:0]  column;
@@ -58,7 +60,7 @@ module acs_covariance (
   logic [2:0]  tag_antenna [3];
 
   logic        start;
-  logic        busy_next;
+  logic        rmw_busy_next;
   logic [6:0]  step_next;
   logic        read_slot;
   logic        product_slot;
@@ -95,28 +97,33 @@ module acs_covariance (
 
   // schedule: entry i is read at step 2i, summed at 2i+2 and written at 2i+3
   always_comb begin
-    start          = !busy && inst_valid;
-    busy_next      = start || (busy && (step != LAST_STEP));
+    start          = !rmw_busy && inst_valid;
+    rmw_busy_next  = start || (rmw_busy && (step != LAST_STEP));
     step_next      = start ? 7'd0 : step + 7'd1;
-    read_slot      = busy && !step[0] && (step <= 7'd70);
-    product_slot   = busy && step[0] && (step <= 7'd71);
-    sum_slot       = busy && !step[0] && (step >= 7'd2) && (step <= 7'd72);
-    rmw_read_next  = busy_next && !step_next[0] && (step_next <= 7'd70);
-    rmw_write_next = busy_next && step_next[0] && (step_next >= 7'd3);
-    column_issue   = column_pending && !busy_next && !col_req;
+    read_slot      = rmw_busy && !step[0] && (step <= 7'd70);
+    product_slot   = rmw_busy && step[0] && (step <= 7'd71);
+    sum_slot       = rmw_busy && !step[0] && (step >= 7'd2) && (step <= 7'd72);
+    rmw_read_next  = rmw_busy_next && !step_next[0] && (step_next <= 7'd70);
+    rmw_write_next = rmw_busy_next && step_next[0] && (step_next >= 7'd3);
+    column_issue   = column_pending && !rmw_busy_next && !col_req;
     column_index   = entry_index(column_antenna, column_source);
-    inst_ready     = busy && (step == LAST_STEP);
+    inst_ready     = rmw_busy && (step == LAST_STEP);
   end
+
+  // clock request
+  // A column read stays busy until col_valid has dropped, so the tag pipeline
+  // and the read register settle before the gate closes.
+  assign busy = rmw_busy || column_pending || (tag_valid != 3'd0) || col_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
-      step   <= 7'd0;
-      row    <= 3'd0;
-      column <= 3'd0;
+      rmw_busy <= 1'b0;
+      step     <= 7'd0;
+      row      <= 3'd0;
+      column   <= 3'd0;
     end else begin
-      busy <= busy_next;
-      if (busy_next)
+      rmw_busy <= rmw_busy_next;
+      if (rmw_busy_next)
         step <= step_next;
       if (start) begin
         row    <= 3'd0;
@@ -223,9 +230,14 @@ module acs_covariance (
   end
 
   // read register, then one adder shared by the accumulation and the conjugate
+  // The register loads only in the cycle after a read, because a core reset
+  // between the read and the load would otherwise leave it one edge behind the
+  // macro while the clock gate is closed.
   always_ff @(posedge clk) begin
-    read_re <= mem_read_data[31:0];
-    read_im <= mem_read_data[63:32];
+    if (product_slot || tag_valid[1]) begin
+      read_re <= mem_read_data[31:0];
+      read_im <= mem_read_data[63:32];
+    end
   end
 
   always_comb begin

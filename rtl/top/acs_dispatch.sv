@@ -38,7 +38,9 @@ module acs_dispatch #(
   output logic [7:0]   slot_done_sweeps,
 
   output logic         ev_discard,
-  output logic         ev_malformed
+  output logic         ev_malformed,
+
+  output logic         busy
 );
 
   // only the one-multiplier build bounds K below the field's range
@@ -201,6 +203,15 @@ module acs_dispatch #(
     slot_start_channel = channel;
     slot_start_half    = next_number[0];
   end
+
+  // clock request
+  // A held first beat needs no edge until its second beat or a flush arrives,
+  // and an instant whose samples are sent needs none until inst_ready. All
+  // three open the gate from outside.
+  assign busy = ev_malformed
+             || (state == CHECK)
+             || (state == START)
+             || ((state == SEND) && ((samples_sent != 3'd4) || inst_taken));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

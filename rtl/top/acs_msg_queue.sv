@@ -16,7 +16,8 @@ module acs_msg_queue (
   output logic [31:0] mem_write_data,
   output logic        mem_read,
   output logic [7:0]  mem_read_address,
-  input  logic [31:0] mem_read_data
+  input  logic [31:0] mem_read_data,
+  output logic        busy
 );
 
   localparam int PREFETCH_DEPTH = 4;
@@ -76,6 +77,12 @@ module acs_msg_queue (
     end
   end
 
+  // clock request
+  // Every committed word that has not left on m_axis is either unread, in flight
+  // from the macro, in the prefetch or in the output register, so the queue is
+  // at rest exactly when the sent pointer has caught up with the commit pointer.
+  assign busy = (sent_pointer != commit_pointer);
+
   // read issue, one slot of prefetch reserved per word in flight
   assign in_flight = {2'b00, address_valid} + {2'b00, data_valid} + {2'b00, read_valid};
   assign issue = (read_pointer != commit_pointer) && (prefetch_count + in_flight < 3'(PREFETCH_DEPTH));
@@ -96,7 +103,11 @@ module acs_msg_queue (
       address_valid <= issue;
       data_valid    <= address_valid;
       read_valid    <= data_valid;
-      read_word     <= memory_data;
+
+      // loaded only with read data, so a reset in mid-read leaves no edge for the gate to miss
+      if (data_valid) begin
+        read_word <= memory_data;
+      end
     end
   end
 

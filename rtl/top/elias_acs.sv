@@ -20,14 +20,30 @@ module elias_acs #(
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [10:0] scan_in,
-  output logic [10:0] scan_out
+  input  logic [14:0] scan_in,
+  output logic [14:0] scan_out
 );
 
   logic         rst_n;
   logic         cap_rst_sync_n;
+
+  logic         always_clk;
+  logic         dispatch_clk;
+  logic         covar_clk;
+  logic         record_clk;
+  logic         queue_clk;
+  logic         launch_clk;
   logic         eng_clk;
+  logic         dispatch_enable;
+  logic         covar_enable;
+  logic         record_enable;
+  logic         queue_enable;
+  logic         launch_enable;
   logic         engine_enable;
+  logic         dispatch_busy;
+  logic         covar_busy;
+  logic         queue_busy;
+  logic         launch_busy;
 
   logic         beat_valid;
   logic         beat_ready;
@@ -148,7 +164,7 @@ module elias_acs #(
 
   // resets
   acs_reset_sync u_core_rst_sync (
-    .clk       (core_clk),
+    .clk       (always_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (rst_n)
@@ -159,6 +175,62 @@ module elias_acs #(
     .rst_n_in  (cap_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (cap_rst_sync_n)
+  );
+
+  // root clock gates
+  // u_always_gate never closes. It puts the registers that see every edge
+  // behind the same kind of cell as the gated units, so the tree balances
+  // gates alone and needs no delay buffers in front of leaf clusters.
+  acs_clock_gate u_always_gate (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_mode),
+    .gated_clk   (always_clk)
+  );
+
+  // A unit's enable is the request it can receive or its own busy flag. It is
+  // not registered, so the edge of the cycle in which a request is first seen
+  // already passes.
+  assign dispatch_enable = (beat_valid && beat_ready) || flush || inst_ready || dispatch_busy;
+  assign covar_enable    = inst_valid || col_req || covar_busy;
+  assign record_enable   = slot_start || slot_done || job_take || ev_abandon_table || ev_abandon_sequencer
+                        || ev_discard || ev_malformed || ev_dropped || counts_clear;
+  assign queue_enable    = push_valid || queue_busy;
+  assign launch_enable   = seq_valid || samp_valid || launch_busy;
+
+  acs_clock_gate u_dispatch_gate (
+    .clk         (core_clk),
+    .enable      (dispatch_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (dispatch_clk)
+  );
+
+  acs_clock_gate u_covar_gate (
+    .clk         (core_clk),
+    .enable      (covar_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (covar_clk)
+  );
+
+  acs_clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (record_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (record_clk)
+  );
+
+  acs_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (queue_clk)
+  );
+
+  acs_clock_gate u_launch_gate (
+    .clk         (core_clk),
+    .enable      (launch_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (launch_clk)
   );
 
   // engine clock gate
@@ -177,7 +249,7 @@ module elias_acs #(
   acs_ingress u_ingress (
     .cap_clk       (cap_clk),
     .cap_rst_n     (cap_rst_sync_n),
-    .core_clk      (core_clk),
+    .core_clk      (always_clk),
     .core_rst_n    (rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -193,7 +265,7 @@ module elias_acs #(
   );
 
   acs_dispatch #(.LANE_MULTS(LANE_MULTS)) u_dispatch (
-    .clk                (core_clk),
+    .clk                (dispatch_clk),
     .rst_n              (rst_n),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
@@ -224,12 +296,13 @@ module elias_acs #(
     .slot_done_sources  (slot_done_sources),
     .slot_done_sweeps   (slot_done_sweeps),
     .ev_discard         (ev_discard),
-    .ev_malformed       (ev_malformed)
+    .ev_malformed       (ev_malformed),
+    .busy               (dispatch_busy)
   );
 
   // covariance and its memory
   acs_covariance u_covariance (
-    .clk            (core_clk),
+    .clk            (covar_clk),
     .rst_n          (rst_n),
     .inst_valid     (inst_valid),
     .inst_ready     (inst_ready),
@@ -250,11 +323,12 @@ module elias_acs #(
     .mem_write      (covar_write),
     .mem_address    (covar_address),
     .mem_write_data (covar_write_data),
-    .mem_read_data  (covar_read_data)
+    .mem_read_data  (covar_read_data),
+    .busy           (covar_busy)
   );
 
   acs_covar_mem u_covar_mem (
-    .clk          (core_clk),
+    .clk          (covar_clk),
     .read_enable  (covar_read),
     .write_enable (covar_write),
     .address      (covar_address),
@@ -264,7 +338,7 @@ module elias_acs #(
 
   // jobs
   acs_job_table u_job_table (
-    .clk                (core_clk),
+    .clk                (record_clk),
     .rst_n              (rst_n),
     .slot_start         (slot_start),
     .slot_start_channel (slot_start_channel),
@@ -336,7 +410,7 @@ module elias_acs #(
   );
 
   acs_cmd_launch u_cmd_launch (
-    .clk        (core_clk),
+    .clk        (launch_clk),
     .rst_n      (rst_n),
     .seq_valid  (seq_valid),
     .seq_ready  (seq_ready),
@@ -351,7 +425,8 @@ module elias_acs #(
     .cmd_valid  (cmd_valid[0]),
     .cmd_op     (cmd_op[0]),
     .cmd_addr   (cmd_addr[0]),
-    .cmd_data   (cmd_data[0])
+    .cmd_data   (cmd_data[0]),
+    .busy       (launch_busy)
   );
 
   acs_combiner u_combiner (
@@ -416,7 +491,7 @@ module elias_acs #(
 
   // status and message output
   acs_status_counts u_status_counts (
-    .clk                (core_clk),
+    .clk                (record_clk),
     .rst_n              (rst_n),
     .ev_discard         (ev_discard),
     .ev_abandon_a       (ev_abandon_table),
@@ -437,7 +512,7 @@ module elias_acs #(
   logic [31:0] msg_mem_read_data;
 
   acs_msg_queue u_msg_queue (
-    .clk           (core_clk),
+    .clk           (queue_clk),
     .rst_n         (rst_n),
     .push_valid    (push_valid),
     .push_data     (push_data),
@@ -454,11 +529,12 @@ module elias_acs #(
     .mem_write_data    (msg_mem_write_data),
     .mem_read          (msg_mem_read),
     .mem_read_address  (msg_mem_read_address),
-    .mem_read_data     (msg_mem_read_data)
+    .mem_read_data     (msg_mem_read_data),
+    .busy              (queue_busy)
   );
 
   acs_msg_mem u_msg_mem (
-    .clk           (core_clk),
+    .clk           (queue_clk),
     .write_enable  (msg_mem_write),
     .write_address (msg_mem_write_address),
     .write_data    (msg_mem_write_data),
@@ -578,6 +654,7 @@ module elias_acs #(
   );
 
   // top chains are stitched after placement
-  assign scan_out[2:0] = 3'b000;
+  assign scan_out[2:0]   = 3'b000;
+  assign scan_out[14:11] = 4'b0000;
 
 endmodule

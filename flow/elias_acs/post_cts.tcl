@@ -1,0 +1,3 @@
+source flow/elias_acs/clock_trunk.tcl
+source flow/elias_acs/clock_balance.tcl
+source flow/scripts/post_cts.tcl
