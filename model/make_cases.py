@@ -181,15 +181,21 @@ def framing(rng):
     return stream
 
 
+# one instant of each channel every 1280 cap_clk cycles, less the four beats
+REAL_RATE_PACING = 1276
+IDLE_INSTANTS = 80
+
+
 def workload(rng):
     """Sustained load: three slots of two-transmitter collisions on both channels with
     S = 4 and K = 8. One instant pair (both channels) is offered every 44 cap_clk cycles,
     about 92,000 core cycles a slot, so the jobs of one slot run while the next is
     captured. The engine is busy about 44% of a slot with LANE_MULTS = 2 and 85% with 1.
-    A fourth slot follows at one pair every 68 cap_clk cycles (about 141,000 core cycles)
-    with no flag after it, so it never becomes a job. Once the jobs of slot 2 have ended,
-    capture and covariance keep running with the lanes and the re-detector idle. This idle
-    window lasts about 100,000 core cycles with LANE_MULTS = 2 and 64,000 with 1."""
+    A fourth slot follows at the channelizer's own rate, one pair every 1280 cap_clk cycles
+    (5208 core cycles), for 80 instants of each channel, with no flag after it, so it never
+    becomes a job. Once the jobs of slot 2 have ended, capture and covariance keep running
+    at that rate with the lanes and the re-detector idle. This idle window lasts about
+    370,000 core cycles with LANE_MULTS = 2 and 340,000 with 1."""
     stream = Stream()
     for channel in (0, 1):
         stream.config(channel, sources=4, sweeps=8)
@@ -199,7 +205,9 @@ def workload(rng):
             slots[channel], transmitters = traffic(rng, 2)
             if number < 3:
                 stream.transmitters.append((channel, number, transmitters, slots[channel]))
-        stream.slot(slots, pacing=40 if number < 3 else 64)
+            else:
+                slots[channel] = slots[channel][:IDLE_INSTANTS]
+        stream.slot(slots, pacing=40 if number < 3 else REAL_RATE_PACING)
     return stream
 
 
