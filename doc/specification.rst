@@ -529,6 +529,47 @@ Idle means capture and covariance running on both channels while the lanes
 and the re-detector wait. The idle standard-cell power must be at most 15% of
 the full-load power at each level.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge at the height of the partitions' clock
+pins. A root buffer beside the pin (``clock_root``, sg13g2_buf_16) drives the
+top's own tree and a trunk along the partitions' central band. The trunk has
+one sg13g2_buf_16 in the channel west of each partition (``clock_trunk_k``),
+which drives that partition's clock pin and the next segment east, 960 um
+over the partition on TopMetal2. The tree builder sees only the top's
+registers, whose branches all start at a root gate, so it balances gates and
+not leaves. Its delay buffers stand in front of gates, and those behind a
+gate are stopped with it.
+
+The partitions are clocked one trunk hop later each going east, and the
+top's registers are balanced against ``u_pair0``'s. After the tree is built,
+delay stages (sg13g2_dlygate4sd1_1) are added one at a time ahead of
+whichever branch is early, the top's tree or the trunk, until the mean clock
+arrival at the top's registers is within half a stage of the arrival at
+``u_pair0``'s clock pin plus the partition's insertion (the
+``max_clock_tree_path`` of its slow view).
+
+The hop s between neighbours is bounded by three paths:
+
+* Forward chain, hold. The station of ``u_pairk`` launches on its own clock
+  and the station of ``u_pairk+1`` captures one hop later. Two abutting
+  partitions on equal clock pins meet hold by 0.54 ns at the fast corner and
+  1.33 ns at the slow corner (their views alone, no channel wire), so s must
+  stay below 0.45 ns at the fast corner after the 50 ps uncertainty and the
+  derates. The top's hold repair can pad the 40 um channel nets where that
+  margin runs out.
+* Partial sum, setup. The capture registers are balanced to ``u_pair0``, so
+  the partial sum of ``u_pairk`` leaves k hops late and its 7.0 ns output
+  budget shrinks to 7.0 - k s for the TopMetal2 wire, the repeaters and
+  setup. With the longest bit about 1.5 ns this allows s up to about 1.8 ns.
+* Command and error launch into ``u_pair0``, both ways. Balanced clocks give
+  the 4.0 ns input budget unchanged, and hold needs only the partition's
+  fast hold time (at most 0.43 ns) against the top's clock-to-output and wire.
+
+The built tree is measured by the flat timing script, by level and by
+instance, in the run records.
+
 Floorplan
 ---------
 

@@ -9,11 +9,14 @@ set_global_routing_layer_adjustment TopMetal2 0.0
 # The core is offset from the die's north and south edges by a margin that
 # no partition covers. A partial-sum bit at the partitions' edge was routed
 # there on Metal4 and Metal5 instead of TopMetal2 over the partitions, so the
-# margins east of the top region are closed to every layer below TopMetal2.
+# margins east of the top region are closed to the horizontal layers below
+# TopMetal2. The vertical layers stay open, because a closed margin leaves
+# no capacity in the edge row of routing cells, which also covers the
+# partitions' outer tracks.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set region_east [expr [$core xMin] + [ord::microns_to_dbu $::env(TOP_REGION_WIDTH)]]
-foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach layer_name {Metal1 Metal3 Metal5} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $region_east [$die yMin] [$die xMax] [$core yMin]
   odb::dbObstruction_create $block $layer $region_east [$core yMax] [$die xMax] [$die yMax]
