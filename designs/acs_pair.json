@@ -25,44 +25,22 @@
     "sync": false
   },
   "bench": {
-    "top": "elias_acs_tb",
+    "top": "acs_pair_tb",
     "files": [
-      "rtl/top/acs_ingress.sv",
-      "rtl/top/acs_dispatch.sv",
-      "rtl/top/acs_covar_mem.sv",
-      "rtl/top/acs_covariance.sv",
-      "rtl/top/acs_job_table.sv",
-      "rtl/top/acs_cmd_launch.sv",
-      "rtl/top/acs_sequencer.sv",
-      "rtl/top/acs_combiner.sv",
-      "rtl/top/acs_hdlc_receiver.sv",
-      "rtl/top/acs_msg_writer.sv",
-      "rtl/top/acs_redetector.sv",
-      "rtl/top/acs_status_counts.sv",
-      "rtl/top/acs_msg_mem.sv",
-      "rtl/top/acs_msg_queue.sv",
-      "rtl/top/elias_acs.sv",
-      "tb/elias_acs_tb.sv"
+      "tb/acs_pair_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_pair0",
+    "data": [],
+    "seconds": 2,
     "plusargs": [
-      "+test=collide +seed=1",
-      "+test=config_mid +seed=2",
-      "+test=framing +seed=3",
-      "+test=workload +seed=4",
-      "+test=sweep_k +seed=5",
-      "+test=reset_cap +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_both +seed=8",
-      "+test=msg_reset +seed=9",
-      "+test=dup_queue +seed=10",
-      "+test=abandon +seed=11",
-      "+test=column_wait +seed=12"
+      "+test=sweeps +pair=0 +seed=1",
+      "+test=sweeps +pair=1 +seed=2",
+      "+test=sweeps +pair=2 +seed=3",
+      "+test=sweeps +pair=3 +seed=4",
+      "+test=saturate +pair=1 +seed=5",
+      "+test=reset +pair=0 +seed=6",
+      "+test=reset +pair=2 +seed=7",
+      "+test=scan +pair=3 +seed=8"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -201,6 +201,7 @@ module acs_pair_tb;
   int          error_gap;
   bit          large_samples;
   longint      updates_landed;
+  int          stray_sample;
 
   function automatic void apply_update(bit channel, int base, int sample);
     logic [31:0] word;
@@ -485,6 +486,8 @@ module acs_pair_tb;
     sample = sample_at(edge_count + 1, ERROR_ARRIVAL);
     if (sample >= 0 && sweep_errors[sample].valid)
       error = sweep_errors[sample];
+    else if (stray_sample >= 0 && sample_at(edge_count, ERROR_ARRIVAL) == stray_sample)
+      error = {1'b1, 32'(random_word())};
     else if (next_error.valid)
       error = next_error;
     else
@@ -791,6 +794,7 @@ module acs_pair_tb;
     edge_driven = 0;
     large_samples = 1'b0;
     sweep_active = 1'b0;
+    stray_sample = -1;
     {cmd_in_valid, cmd_in_op, cmd_in_addr, cmd_in_data} = random_command();
     {err_in_valid, err_in_i, err_in_q} = {1'b1, 32'(random_word())};
     scan_in = 2'b00;
@@ -803,10 +807,11 @@ module acs_pair_tb;
       end
     join_none
 
-    // random traffic before the first reset, which the checks only start from
+    // Random traffic before the first reset, which the checks only start from. The
+    // one-multiplier lane takes no error in a beam cycle, so its errors stay invalid here.
     for (int count = 0; count < 3 + random_below(20); count++) begin
       wait_edge();
-      finish_cycle(random_command(), error_t'({1'b1, 32'(random_word())}));
+      finish_cycle(random_command(), error_t'({MULTS == 2, 32'(random_word())}));
     end
     reset_pulse(reset_cycles);
 
@@ -833,6 +838,17 @@ module acs_pair_tb;
         foreach (RESET_OFFSETS[index])
           reset_in_sweep(RESET_OFFSETS[index], index % 3 == 0 ? reset_cycles + random_below(20) : reset_cycles,
                          index % 4);
+      end
+      // not a signed-off run: the lane's assertion must stop it at the stray error
+      "beam_error": begin
+        if (MULTS != 1)
+          fail("beam_error needs the one-multiplier lane");
+        first_access(0, 1'b0, 1'b0);
+        stray_sample = 16 + random_below(480);
+        $display("stray error in the beam cycle after the error of sample %0d", stray_sample);
+        job(random_bit(), random_bit(), 1, 1'b1);
+        fail($sformatf("an error in the beam cycle after sample %0d was taken without an assertion",
+                       stray_sample));
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -24,8 +24,8 @@ module elias_acs_tb;
   logic        m_axis_tready;
   logic        scan_en;
   logic        scan_mode;
-  logic [10:0] scan_in;
-  logic [10:0] scan_out;
+  logic [14:0] scan_in;
+  logic [14:0] scan_out;
 
   elias_acs dut (
     .core_clk      (core_clk),
@@ -55,6 +55,7 @@ module elias_acs_tb;
   int    mults;
   real   core_period;
   real   cap_phase;
+  bit    gates_open;
   int    sweep_period;
   int    sweep_limit;
 
@@ -1253,7 +1254,7 @@ module elias_acs_tb;
     set_stall_limit();
     wait_output();
     wait_quiet(20000.0);
-    scan_mode = 1'b0;
+    scan_mode = gates_open;
   endtask
 
   // main
@@ -1311,6 +1312,10 @@ module elias_acs_tb;
       mismatch_limit = 0;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    // scan_mode holds every root clock gate open, which the regression uses to see whether a
+    // closed gate ever skipped an edge that would have changed a register
+    gates_open = $test$plusargs("gates_open");
+    scan_mode = gates_open;
     core_period = 10.0;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
