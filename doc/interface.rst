@@ -323,8 +323,11 @@ the weights with the sample that produced it. The partition pairs an error
 with its sample by time alone, so the error of sample n must reach the
 station 10 cycles after that sample's partial sum was launched (T + k + 17 +
 n with ``LANE_MULTS`` = 2 and T + k + 17 + 2n with 1, in the terms of the
-sweep schedule of the Elias-ACS specification). An error at another time is
-applied with an unrelated sample. ``psum_i`` and ``psum_q`` are undefined
+sweep schedule of the Elias-ACS specification). With ``LANE_MULTS`` = 2 an
+error at another time is applied with an unrelated sample. With
+``LANE_MULTS`` = 1 an error must not arrive in a cycle in which the read
+register holds a sample, because the shared multiplier then works on the
+beam. The lane asserts this rule (``error_in_beam_cycle``). ``psum_i`` and ``psum_q`` are undefined
 while ``psum_valid`` is 0. The sequencer never issues a
 seed or sweep before the previous sweep's last update has landed, and dispatch
 never writes the half that a sweep reads except in the abandon case.

@@ -492,8 +492,13 @@ behind the root gates, whose test enable is ``scan_en``.
 
 No enable is registered, so the edge of the cycle in which a request is first
 seen already passes. The rule for every gate is that its enable is 1 on each
-edge on which a register of the gated unit would change, and that no request
-to the unit is valid while it is 0. Each busy flag is built from the unit's
+edge on which a register of the gated unit takes a value that a later cycle
+uses, and that no request to the unit is valid while it is 0. Data registers
+that a valid flag qualifies may keep a stale value while the gate is closed.
+The lane's products, sum and partial sum change for up to three edges after
+the last update when the gate is held open, and hold their earlier value
+when it closes, which is harmless because ``psum_i`` and ``psum_q`` are
+undefined while ``psum_valid`` is 0. Each busy flag is built from the unit's
 own registers, which hold while the gate is closed:
 
 * Dispatch is busy while it holds a malformed-packet event, checks a packet,
