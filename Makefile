@@ -99,35 +99,75 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb
 
-# floorplan targets measured again on the routed layouts
+# floorplan targets measured again on the routed layouts, and the layers of
+# the partial sums; every check runs even when an earlier one fails
 check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
+	status=0; \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
-	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb
+	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
-	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(TOP) run RUN_SCRIPT=flow/scripts/check_psum_layers.tcl RUN_LOG_NAME_STEM=check_psum_layers \
+	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # both levels to GDS, the partition's views, sign-off and the own checks;
 # this takes hours and runs outside continuous integration
 signoff: route views
 	scripts/signoff.sh
 
-# hand-off: both layouts, the partition's abstract, timing views and port
-# budgets, netlists, parasitics and the constraints of each mode
+# hand-off: layouts, abstracts, timing views by corner, netlists, parasitics
+# by corner and constraints by mode of both levels
 HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff-work
+# The flow extracts one set of parasitics, so the netlists and the parasitics
+# of each corner are sign-off's own export and extraction of each layout.
+HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_VIEWS = VIEW_SOURCE=6_final VIEWS_DIR=$(HANDOFF) LOG_DIR=$(abspath $(HANDOFF_WORK))/logs
+HANDOFF_FILES = acs_pair.gds elias_acs.gds acs_pair.lef elias_acs.lef acs_pair.v elias_acs.v \
+  $(foreach level,acs_pair elias_acs,\
+    $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef) \
+    $(foreach mode,func shift,$(level)_$(mode).sdc))
 handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-eco.done
-	mkdir -p $(HANDOFF)
-	for layout in acs_pair/base elias_acs/eco; do \
-	  level=$${layout%/*}; \
-	  for kind in gds v spef; do \
-	    cp $(BUILD)/results/ihp-sg13g2/$$layout/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; \
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+	cp $(PAIR_RESULTS)/6_final.gds $(HANDOFF)/acs_pair.gds
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
+	signoff run signoff/acs_pair.toml --only parasitics --out $(HANDOFF_WORK)/acs_pair -j $(NUM_CORES)
+	signoff run signoff/elias_acs.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
+	for level in acs_pair elias_acs; do \
+	  cp $(HANDOFF_WORK)/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_WORK)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$${level}_$${corner%:*}.spef || exit 1; \
 	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_interface.sdc $(HANDOFF)/ || exit 1; \
 	done
-	cp $(VIEWS)/acs_pair.lef $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_typ.lib $(VIEWS)/acs_pair_fast.lib $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$corner CORNERS=$$corner \
+	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_$$corner.spef > /dev/null || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  $(TOP) FLOW_VARIANT=eco PARTITION_VIEWS=$(HANDOFF) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=elias_acs_$$corner CORNERS=$$corner \
+	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_$$corner.spef > /dev/null || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$mode CORNERS=slow \
+	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_slow.spef VIEW_MODE=$$mode > /dev/null && \
+	  $(TOP) FLOW_VARIANT=eco PARTITION_VIEWS=$(HANDOFF) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=elias_acs_$$mode CORNERS=slow \
+	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_slow.spef VIEW_MODE=$$mode > /dev/null || exit 1; \
+	done
+	@for file in $(HANDOFF_FILES); do \
+	  if [ ! -s $(HANDOFF)/$$file ]; then echo "$(HANDOFF)/$$file is missing or empty"; exit 1; fi; \
+	done
+	@! grep -H -E "^\[ERROR|STA-03[0-9][0-9].*not found" $(HANDOFF_WORK)/logs/*.log
+	@ls -l $(HANDOFF)
 
-# continuous integration: the partition through global placement
-ci-place: $(STAMPS)/pair-floorplan.done
-	$(PAIR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+# continuous integration: the partition through detailed placement, once for
+# every check that reads it
+$(eval $(call stage,ci-place,$(PAIR_RESULTS)/2_floorplan.odb $(PAIR_RESULTS)/2_floorplan.sdc $(PAIR_SETTINGS) flow/scripts/scan_stitch.tcl,$(STAMPS)/pair-floorplan.done,\
+	$(PAIR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp))
+
+ci-place: $(STAMPS)/ci-place.done
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
 	  CHECK_ODB=3_3_place_gp.odb
 	@! grep -H -E "STA-0(3[0-9][0-9].*not found|471)" $(PAIR_LOGS)/1_synth.log $(PAIR_LOGS)/2_1_floorplan.log
@@ -141,15 +181,17 @@ signoff-early: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 
 FORCE:
 
-ci-floorplan: ci-place
+ci-floorplan: $(STAMPS)/ci-place.done
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_ci \
 	  CHECK_ODB=$(PAIR_RESULTS)/3_5_place_dp.odb
 
-# partition views from global placement, so the top's early check has its arcs
-ci-views: ci-place
-	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
+# partition views from global placement, so the top's early check has its
+# arcs; the three corners are written side by side
+ci-views: $(STAMPS)/ci-place.done
+	mkdir -p $(VIEWS) && jobs="" && for corner in slow fast typ; do \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ci_$$corner CORNERS=$$corner \
-	VIEW_SOURCE=3_5_place_dp VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done
+	VIEW_SOURCE=3_5_place_dp VIEWS_DIR=$(VIEWS) > /dev/null & jobs="$$jobs $$!"; done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 ci-top-synth: $(STAMPS)/top-synth.done
 

@@ -4,24 +4,30 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
+start=$SECONDS
+
+# Independent steps run side by side. The sign-off runs get most of the
+# processors, because their mutants take longest, and the other steps fit in
+# beside them. .ci/run holds the whole run to 12 processors.
+signoff_pair_cores=6
+signoff_top_cores=5
+flow_cores=2
 
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
-  local start=$SECONDS
+  local begin=$SECONDS
+  local result
   if "$@" > $log 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
+    result="pass  $name ($((SECONDS - begin)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 $log
+    result="FAIL  $name ($((SECONDS - begin)) s), last lines of $log:
+$(tail -n 15 $log)"
   fi
+  echo "$result" > build/ci/$name.result
+  echo "$result"
 }
 
 # signoff's verdict line decides; OPEN means every failure is listed in signoff/pending
@@ -34,24 +40,65 @@ verdict() {
 }
 
 # reference model
-step model python3 model/test_model.py
+step model python3 model/test_model.py &
 
 # bench, coverage and mutants at both levels
-step signoff-pair verdict signoff/acs_pair.toml build/ci/signoff-pair --only lock,design,bench,coverage,mutants
-step signoff-top verdict signoff/elias_acs.toml build/ci/signoff-top --only lock,design,bench,coverage,mutants
+step signoff-pair verdict signoff/acs_pair.toml build/ci/signoff-pair \
+  --only lock,design,bench,coverage,mutants -j $signoff_pair_cores &
+step signoff-top verdict signoff/elias_acs.toml build/ci/signoff-top \
+  --only lock,design,bench,coverage,mutants -j $signoff_top_cores &
 
-# the one-multiplier build, and the largest configuration of both builds
-step bench-m1 tb/regress.sh 1 long
-step bench-m2 tb/regress.sh 2 long
+# the one-multiplier build, and the largest configuration of both builds,
+# one after the other so that a single bench compiles at a time
+(
+  step bench-m1 tb/regress.sh 1 long
+  step bench-m2 tb/regress.sh 2 long
+) &
 
-# partition through global placement, its floorplan, and the early checks of both levels
-step place-pair make ci-place
-step floorplan-pair make ci-floorplan
-step views-pair make ci-views
-step synth-top make ci-top-synth
-step early-pair verdict signoff/acs_pair.toml build/ci/early-pair --early build/flow/results/ihp-sg13g2/acs_pair/base/3_5_place_dp.odb
-step early-top verdict signoff/elias_acs.toml build/ci/early-top --early build/flow/results/ihp-sg13g2/elias_acs/base/1_2_yosys.v
+# top synthesis, which the top's early check reads
+step synth-top make NUM_CORES=1 ci-top-synth &
+synth_top=$!
 
+# partition through detailed placement, then its floorplan, views and early check
+# Two makes must not bring the same stages up to date at once, so the
+# floorplan check and the views follow each other.
+step place-pair make NUM_CORES=$flow_cores ci-place
+step early-pair verdict signoff/acs_pair.toml build/ci/early-pair -j 1 \
+  --early build/flow/results/ihp-sg13g2/acs_pair/base/3_5_place_dp.odb &
+step floorplan-pair make NUM_CORES=1 ci-floorplan
+step views-pair make NUM_CORES=1 ci-views
+
+# Without the partition's views the top's early check would pass on a black
+# box, so it fails instead.
+wait $synth_top
+views_ready() {
+  grep -q "^pass  views-pair " build/ci/views-pair.result || { echo "the partition's views were not written"; return 1; }
+  verdict "$@"
+}
+step early-top views_ready signoff/elias_acs.toml build/ci/early-top -j $flow_cores \
+  --early build/flow/results/ihp-sg13g2/elias_acs/base/1_2_yosys.v
+
+wait
+
+# summary in a fixed order
+passed=0
+failed=0
+failures=""
+echo
+for name in model signoff-pair signoff-top bench-m1 bench-m2 place-pair floorplan-pair views-pair \
+    synth-top early-pair early-top; do
+  if [ ! -f build/ci/$name.result ]; then
+    echo "FAIL  $name (no result)"
+  else
+    head -n 1 build/ci/$name.result
+  fi
+  if grep -q "^pass  $name " build/ci/$name.result 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
 echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ $failed -eq 0 ]

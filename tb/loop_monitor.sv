@@ -8,6 +8,27 @@ module loop_monitor;
 
   elias_acs_tb bench ();
 
+  longint cycle;
+  int     faults;
+  bit     summary;
+
+  initial begin
+    cycle = 0;
+    faults = 0;
+    summary = 1'b0;
+  end
+
+  always @(posedge bench.core_clk)
+    cycle <= cycle + 1;
+
+  function automatic void fault(string text);
+    faults++;
+    if (faults <= REPORT_LIMIT || summary)
+      $display("LOOP FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+`ifndef LOOP_NETLIST
+
   typedef struct {
     int          tag;
     logic [19:0] psum_i;
@@ -102,14 +123,8 @@ module loop_monitor;
   // Every event is judged at the falling edge of core_clk, after the rising
   // edge has loaded the registers. A gated clock is counted separately, so a
   // valid flag held while its clock stops is not taken as a second load.
-  longint cycle;
   int     lane_edges [4];
   int     engine_edges;
-
-  initial cycle = 0;
-
-  always @(posedge bench.core_clk)
-    cycle <= cycle + 1;
 
   for (genvar k = 0; k < 4; k++) begin : lane_edge
     int count;
@@ -154,12 +169,10 @@ module loop_monitor;
   bit               last_seed_load [4];
   bit               last_seed_antenna [4];
 
-  int faults;
-  bit summary;
+  int detail_loop [4];
+  bit detail_measured [4];
 
   initial begin
-    faults = 0;
-    summary = 1'b0;
     engine_seen = 0;
     for (int k = 0; k < 4; k++) begin
       sweep[k] = 0;
@@ -170,12 +183,6 @@ module loop_monitor;
       last_seed_load[k] = 1'b0;
     end
   end
-
-  function automatic void fault(string text);
-    faults++;
-    if (faults <= REPORT_LIMIT || summary)
-      $display("LOOP FAIL cycle %0d: %s", cycle, text);
-  endfunction
 
   function automatic string sample_name(int tag);
     return $sformatf("sweep %0d sample %0d", tag / SWEEP_SAMPLES, tag % SWEEP_SAMPLES);
@@ -361,16 +368,8 @@ module loop_monitor;
     end
   end
 
-  // result
-  final begin
-    int loop_cycles [4];
-    bit measured [4];
-
-    // every fault of the summary is printed
-    summary = 1'b1;
-    if (faults > REPORT_LIMIT)
-      $display("LOOP FAIL %0d more faults during the run", faults - REPORT_LIMIT);
-
+  // result of the sample tags
+  function automatic void detail_result();
     for (int k = 0; k < 4; k++) begin
       int matched;
       int unmatched;
@@ -420,8 +419,8 @@ module loop_monitor;
         $display("u_pair%0d  loop %0d to %0d cycles  %0d samples matched in %0d update sweeps (%0d complete)",
                  k, shortest, longest, matched, sweep_count.num(), complete_sweeps);
 
-      measured[k] = matched > 0;
-      loop_cycles[k] = longest;
+      detail_measured[k] = matched > 0;
+      detail_loop[k] = longest;
       if (unmatched > 0)
         fault($sformatf("u_pair%0d has %0d launched samples without an update", k, unmatched));
       if (matched == 0)
@@ -441,8 +440,192 @@ module loop_monitor;
       fault("combiner still has samples in flight at the end");
 
     for (int k = 1; k < 4; k++)
-      if (measured[0] && measured[k] && loop_cycles[k] != loop_cycles[0])
-        fault($sformatf("loop of u_pair%0d is %0d cycles against %0d in u_pair0", k, loop_cycles[k], loop_cycles[0]));
+      if (detail_measured[0] && detail_measured[k] && detail_loop[k] != detail_loop[0])
+        fault($sformatf("loop of u_pair%0d is %0d cycles against %0d in u_pair0", k, detail_loop[k], detail_loop[0]));
+
+  endfunction
+
+`endif
+
+  // launch and update registers
+  // These are found by the names that synthesis keeps, so the count runs on
+  // the netlists as well. The update is the first edge of the lane clock after
+  // the delta valid register is set, which is when the accumulator loads.
+  logic [3:0] launch_clock;
+  logic [3:0] launch_valid;
+  logic [3:0] update_clock;
+  logic [3:0] delta_flag;
+  logic [3:0] station_sweep;
+  logic [3:0] station_update;
+
+`ifdef LOOP_NETLIST
+`include "loop_registers.svh"
+`else
+`define LOOP_REGISTERS(k) \
+  assign launch_clock[k] = bench.dut.u_pair``k.u_lane.clk; \
+  assign launch_valid[k] = bench.dut.u_pair``k.u_lane.psum_valid; \
+  assign update_clock[k] = bench.dut.u_pair``k.u_lane.clk; \
+  assign delta_flag[k]   = bench.dut.u_pair``k.u_lane.delta_valid;
+
+  `LOOP_REGISTERS(0)
+  `LOOP_REGISTERS(1)
+  `LOOP_REGISTERS(2)
+  `LOOP_REGISTERS(3)
+
+`undef LOOP_REGISTERS
+`endif
+
+`define LOOP_STATION(k) \
+  assign station_sweep[k]  = bench.dut.u_pair``k.cmd_out_valid && bench.dut.u_pair``k.cmd_out_op == 3'd4; \
+  assign station_update[k] = bench.dut.u_pair``k.cmd_out_addr[0];
+
+  `LOOP_STATION(0)
+  `LOOP_STATION(1)
+  `LOOP_STATION(2)
+  `LOOP_STATION(3)
+
+`undef LOOP_STATION
+
+  int launch_edges [4];
+  int update_edges [4];
+
+  for (genvar k = 0; k < 4; k++) begin : register_edge
+    int launch_count;
+    int update_count;
+
+    initial begin
+      launch_count = 0;
+      update_count = 0;
+    end
+
+    always @(posedge launch_clock[k])
+      launch_count <= launch_count + 1;
+
+    always @(posedge update_clock[k])
+      update_count <= update_count + 1;
+
+    assign launch_edges[k] = launch_count;
+    assign update_edges[k] = update_count;
+  end
+
+  int     launch_seen [4];
+  int     update_seen [4];
+  bit     last_delta_flag [4];
+  int     sweeps [4];
+  int     update_sweeps [4];
+  bit     sweep_updates [4];
+  int     sweep_launches [4];
+  longint pending_launch [4][$];
+  int     register_matched [4];
+  int     register_shortest [4];
+  int     register_longest [4];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      launch_seen[k] = 0;
+      update_seen[k] = 0;
+      last_delta_flag[k] = 1'b0;
+      sweeps[k] = 0;
+      update_sweeps[k] = 0;
+      sweep_updates[k] = 1'b0;
+      sweep_launches[k] = 0;
+      register_matched[k] = 0;
+      register_shortest[k] = 0;
+      register_longest[k] = 0;
+    end
+  end
+
+  // launches of update sweeps wait in order for their update
+  always @(negedge bench.core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      bit launch_tick;
+      bit update_tick;
+
+      launch_tick = launch_edges[k] != launch_seen[k];
+      launch_seen[k] = launch_edges[k];
+      update_tick = update_edges[k] != update_seen[k];
+      update_seen[k] = update_edges[k];
+
+      if (update_tick && last_delta_flag[k]) begin
+        if (pending_launch[k].size() == 0) begin
+          fault($sformatf("u_pair%0d accumulator loaded without a launch of an update sweep", k));
+        end else begin
+          int loop;
+          loop = int'(cycle - pending_launch[k].pop_front());
+          if (register_matched[k] == 0 || loop < register_shortest[k])
+            register_shortest[k] = loop;
+          if (register_matched[k] == 0 || loop > register_longest[k])
+            register_longest[k] = loop;
+          register_matched[k]++;
+        end
+      end
+
+      if (station_sweep[k]) begin
+        if (sweeps[k] > 0 && sweep_launches[k] != SWEEP_SAMPLES)
+          fault($sformatf("u_pair%0d sweep %0d launched %0d partial sums", k, sweeps[k] - 1, sweep_launches[k]));
+        sweeps[k]++;
+        sweep_updates[k] = station_update[k];
+        sweep_launches[k] = 0;
+        if (station_update[k])
+          update_sweeps[k]++;
+      end
+
+      if (launch_tick && launch_valid[k]) begin
+        if (sweeps[k] == 0) begin
+          fault($sformatf("u_pair%0d partial sum launched before any sweep", k));
+        end else begin
+          sweep_launches[k]++;
+          if (sweep_updates[k])
+            pending_launch[k].push_back(cycle);
+        end
+      end
+
+      last_delta_flag[k] = delta_flag[k];
+    end
+  end
+
+  function automatic void register_result();
+    for (int k = 0; k < 4; k++) begin
+      if (register_shortest[k] == register_longest[k])
+        $display("u_pair%0d  registers  loop %0d cycles  %0d samples matched in %0d update sweeps of %0d",
+                 k, register_longest[k], register_matched[k], update_sweeps[k], sweeps[k]);
+      else
+        $display("u_pair%0d  registers  loop %0d to %0d cycles  %0d samples matched in %0d update sweeps of %0d",
+                 k, register_shortest[k], register_longest[k], register_matched[k], update_sweeps[k], sweeps[k]);
+
+      if (register_matched[k] == 0)
+        fault($sformatf("u_pair%0d has no launch matched to an update", k));
+      if (register_matched[k] != update_sweeps[k] * SWEEP_SAMPLES)
+        fault($sformatf("u_pair%0d matched %0d launches in %0d update sweeps", k, register_matched[k], update_sweeps[k]));
+      if (pending_launch[k].size() > 0)
+        fault($sformatf("u_pair%0d has %0d launches without an update at the end", k, pending_launch[k].size()));
+      if (sweeps[k] > 0 && sweep_launches[k] != SWEEP_SAMPLES)
+        fault($sformatf("u_pair%0d last sweep launched %0d partial sums", k, sweep_launches[k]));
+      if (register_shortest[k] != register_longest[k])
+        fault($sformatf("u_pair%0d loop varies from %0d to %0d cycles", k, register_shortest[k], register_longest[k]));
+      if (register_longest[k] > LOOP_LIMIT)
+        fault($sformatf("u_pair%0d loop of %0d cycles exceeds %0d", k, register_longest[k], LOOP_LIMIT));
+      if (k > 0 && register_longest[k] != register_longest[0])
+        fault($sformatf("loop of u_pair%0d is %0d cycles against %0d in u_pair0", k, register_longest[k], register_longest[0]));
+`ifndef LOOP_NETLIST
+      if (register_longest[k] != detail_loop[k])
+        fault($sformatf("u_pair%0d loop of %0d cycles at the registers against %0d from the sample tags",
+                        k, register_longest[k], detail_loop[k]));
+`endif
+    end
+  endfunction
+
+  // result
+  final begin
+    // every fault of the summary is printed
+    summary = 1'b1;
+    if (faults > REPORT_LIMIT)
+      $display("LOOP FAIL %0d more faults during the run", faults - REPORT_LIMIT);
+
+`ifndef LOOP_NETLIST
+    detail_result();
+`endif
+    register_result();
 
     if (faults == 0)
       $display("loop monitor pass");

@@ -72,6 +72,37 @@ foreach instance $partitions {
   }
 }
 
+# worst path of each bus at each partition
+# The scan pins are kept apart, because in func their paths to SCD are the
+# worst ones into a partition and would hide the functional buses.
+set buses {
+  command {cmd_in_*}
+  error {err_in_*}
+  psum {psum_*}
+  scan {scan_in* scan_out*}
+}
+foreach instance $partitions {
+  foreach {bus patterns} $buses {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $instance/$pattern]
+    }
+    foreach {check delay} {setup max hold min} {
+      set paths {}
+      if { [llength $pins] } {
+        set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+      }
+      if { [llength $paths] == 0 || [get_property [lindex $paths 0] slack] eq "INF" } {
+        line [format "bus   %-5s %-5s %-5s  %-8s %-7s no timed path through %d pins" \
+          $corner $mode $check $instance $bus [llength $pins]]
+        incr failures
+        continue
+      }
+      line [format "bus   %-5s %-5s %-5s  %-8s %-7s %s" $corner $mode $check $instance $bus [path_text [lindex $paths 0]]]
+    }
+  }
+}
+
 # clock arrival at every register, top and partitions together, by clock
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
