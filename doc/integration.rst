@@ -1,21 +1,60 @@
 Elias-ACS integration notes
 ===========================
 
-Elias-ACS is delivered as the top block ``elias_acs`` with the hardened
-partition ``acs_pair`` placed four times inside it. The chip sees only the
-top. All its ports are on the west edge, where the channelizer abuts and
-where the message stream leaves for the payload processor.
+Elias-ACS is delivered as the block ``elias_acs``, a rectangle of 4940.16 by
+1232.28 um. It contains the shared logic, two SRAMs and four instances
+(``u_pair0`` to ``u_pair3``, west to east, all in R0) of the hardened
+partition ``acs_pair``, which holds two SRAMs of its own. The chip sees only
+``elias_acs``. All its signal pins are on the west edge, where the
+channelizer abuts and where the message stream leaves for the payload
+processor. The partition is described as well, because its views are
+delivered with the block and because the top's timing rests on its timing
+model.
+
+Measured figures in this document come from run route-1 at commit f0bd0d2,
+the routed top after its hold repair (``eco``) with the routed partition
+(``base``). They are to be refreshed from the final run. The design is not
+signed off (see Known limits).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (100 MHz) and ``cap_clk`` (24.576 MHz, from the channelizer) are
-asynchronous and enter on the west edge. The block synchronizes both resets
-itself. Both clocks must run while either reset is asserted, and each reset
-must be held for at least 4 ``cap_clk`` cycles. At power-up both resets are
-asserted together. A reset of one domain alone is allowed at any time. Its
-effect on the other domain is described in the Elias-ACS specification
-(Resets).
+asynchronous and enter on the west edge. In ``shift`` both run at 25 MHz.
+The block synchronizes both resets itself.
+
+.. list-table:: Resets at the top pins
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Release
+     - Clears
+   * - ``core_rst_n``
+     - 4 ``cap_clk`` cycles (163 ns), both clocks running
+     - through ``u_core_rst_sync`` at the top and each partition's own
+       synchronizer
+     - every core register of both levels, the ingress FIFO, the message
+       queue
+   * - ``cap_rst_n``
+     - 4 ``cap_clk`` cycles (163 ns), both clocks running
+     - through ``u_cap_rst_sync``
+     - the ingress FIFO and the instant being assembled
+
+Both resets are asserted together at power-up. Releases may come in any
+order, and ``s_axis_tready`` rises at most 12 ``cap_clk`` cycles after the
+later one. Either reset alone is allowed at any time. A core reset alone
+lowers ``s_axis_tready`` within 3 ``cap_clk`` cycles and holds
+``m_axis_tvalid`` low. A capture reset alone keeps the configuration,
+covariance, jobs, weights and queue. What each reset does to the other
+domain is given in the Elias-ACS specification (Resets).
+
+``core_rst_n`` reaches the four partitions from the top pin through buffers
+only. Each partition releases it through its own two-stage synchronizer, so
+the partitions may leave reset one cycle apart. The top therefore issues no
+command to them until 8 cycles after its own release. At the partition pin
+the reset is bounded to one core period, with no hold check, and the minimum
+length above covers the partition's synchronizer.
 
 Streams
 -------
@@ -37,19 +76,566 @@ dropped messages and malformed sample events. Back-pressure is allowed at
 any time. Messages that do not fit in the 256-word queue are dropped and
 counted, and the engine never stalls.
 
-Test
+Scan
 ----
 
-``scan_mode`` and ``scan_en`` must be 0 in functional use. In ``shift`` mode
-both clocks run at 25 MHz. The top has eleven scan chains: chain 0 on
-``cap_clk``, chains 1 and 2 in the top on ``core_clk``, and two chains in
-each partition. The SRAMs' BIST ports are tied inactive inside their
-wrappers.
+``scan_mode`` and ``scan_en`` must be 0 in functional use. In ``shift`` both
+are 1, both clocks run at 25 MHz, the reset synchronizers are bypassed and
+the root clock gates are held open. Every chain shifts on the rising edge of
+its clock and never mixes clocks. The scan ports have 4.0 ns input and
+output delay from the mean arrival of their clock.
+
+.. list-table:: Scan chains of ``elias_acs``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Where
+     - Flops in route-1
+   * - 0
+     - ``cap_clk``
+     - top, ingress write side
+     - 568
+   * - 1, 2, 11 to 14
+     - ``core_clk``
+     - top
+     - 1921 in each of chains 1 and 2
+   * - 3 + 2k, 4 + 2k
+     - ``core_clk``
+     - chains 0 and 1 of ``u_pairk``
+     - 622 each
+
+Chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Each partition's chains
+run from its ``scan_in[1:0]`` to its ``scan_out[1:0]`` on the west edge.
+Route-1 was built before chains 11 to 14 were added, with the top's core
+flops on chains 1 and 2 alone, so its longest chain took 1921 shift cycles
+(76.8 us). The lengths are to be refreshed from the final run. All chains of
+route-1 pass the project's scan shift simulation on the final netlists. The
+SRAMs' BIST ports are tied inactive inside their wrappers.
 
 Physical
 --------
 
-The top needs TopMetal2 for its power stripes and for the partial-sum
-returns over the partitions. Supply pins are the TopMetal2 stripes of the
-top. The static IR-drop limit is shared as 1.5% in the partition and 1.5%
-at the top.
+Abstract and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signal pins of ``elias_acs`` are on Metal3 on the west edge, between
+y = 24 um and y = 1230 um. The abstract obstructs Metal1 to TopMetal2 over
+the full width from y = 11.195 um to y = 1230.325 um, which is where the
+block has shapes. The chip may not route over the block on any layer. There
+is no layer above TopMetal2 in the kit.
+
+Power
+~~~~~
+
+The supply pins of ``elias_acs`` are its TopMetal2 stripes: 16 for VDD and
+16 for VSS, 5.0 um wide, running the full width of the block, one of each net
+every 75.6 um. They reach both the west and the east edge, where the chip's
+grid must join them on TopMetal2. Below them the top has TopMetal1 stripes
+and Metal1 rails, and Metal5 stripes over its SRAMs.
+
+The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5%
+at the top, because their drops add. Sign-off measures 0.053% in
+``acs_pair`` and 0.135% in ``elias_acs`` (route-1).
+
+Antennas
+~~~~~~~~
+
+The abstracts carry no antenna data, so a net that crosses a level's edge
+can break the antenna rule at a gate that the other level cannot see. The
+flow therefore places an antenna diode (``sg13g2_antennanp``, the
+``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of every
+input port at both levels, and at the top beside every gate that a partition
+drives. Route-1 has 89 such diodes at the partition's inputs, 87 at the top's
+inputs and 172 at gates driven by the partitions (the partial sums and scan
+outputs). The chip's own wires to the top's inputs therefore meet a diode
+inside the block. Outputs are driven by cells inside the block and have no
+gate behind the pin.
+
+Density
+~~~~~~~
+
+The GDS contains the routed layout of both levels with filler cells (no
+decoupling cells) and the layouts of the ten SRAMs. No metal fill for
+density is inserted, and sign-off did not check density. Metal fill for
+density is left to the chip.
+
+Delivered views
+---------------
+
+``make handoff`` builds the views below into ``build/handoff`` from the final
+database of each level, and fails when any of them cannot be made or is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``elias_acs.gds``, ``acs_pair.gds``
+     - layout, the top's with the four partitions and all ten SRAMs merged
+   * - ``elias_acs.lef``, ``acs_pair.lef``
+     - abstract: pins, supply pins, obstructions by layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of each level at each corner
+   * - ``elias_acs.v``, ``acs_pair.v``
+     - final netlist with scan chains and antenna diodes, without filler
+       cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics of each level at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each level in each mode
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance x 0.88
+
+The flow extracts one set of nominal parasitics, so the hand-off uses the
+extraction that sign-off makes of each layout (OpenRCX with the kit's rule
+file and sign-off's via resistances). It scales the capacitance by corner
+through the SPEF's ``C_UNIT`` and leaves the resistance unscaled. The
+netlists come from the same export, so every net of the SPEF is in the
+netlist.
+
+Each Liberty view is written in an OpenROAD session that holds its corner
+alone, from the routed level with that corner's parasitics and without port
+drivers. With several corners in one session the fast view would get the
+slow clock-to-output and hide hold misses. The views of ``elias_acs`` are
+written with the partition's hand-off views of the same corner.
+
+The constraints of each mode are read on the routed level at the slow
+corner with propagated clocks and written out again. The port budgets,
+which count from the mean clock arrival at the registers, then name a
+register near that mean (``-reference_pin``), and the files need no script
+of the project.
+
+The partition
+-------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the partition's
+registers, applies in both modes and assumes an sg13g2_buf_4 driver and a
+10 fF load at every port.
+
+.. list-table:: Budgets of ``acs_pair``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget (max / min)
+   * - ``cmd_in_*``, ``err_in_*``
+     - west
+     - input delay 4.0 / 0.0 ns
+   * - ``cmd_out_*``, ``err_out_*``
+     - east
+     - output delay 6.0 / 0.0 ns
+   * - ``psum_*``
+     - west
+     - output delay 7.0 / 0.0 ns
+   * - ``scan_in*``, ``scan_en``, ``scan_mode``
+     - west
+     - input delay 4.0 / 0.0 ns
+   * - ``scan_out*``
+     - west
+     - output delay 4.0 / 0.0 ns
+   * - ``core_rst_n``
+     - west
+     - one core period from the pin, no hold check
+   * - ``pair_id[1:0]``
+     - west
+     - static, tied at the top, one core period, no hold check
+
+A chain output budget and the next partition's input budget add up to one
+period, so a hop across a 40 um channel is timed exactly once.
+
+The routed partition, timed alone with its own constraints and parasitics in
+``func``, achieves the figures below against these budgets. The setup slack
+is the time by which the budget could grow. The hold slack is the margin by
+which the outside path may be shorter than the minimum of 0.0 ns.
+
+.. list-table:: Achieved by ``acs_pair`` (route-1, ``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, slow
+     - Largest budget met
+     - Hold slack, slow
+     - Hold slack, fast
+   * - ``cmd_in_*``
+     - 4.313 ns
+     - 8.313 ns
+     - 0.187 ns
+     - 0.029 ns
+   * - ``err_in_*``
+     - 4.372 ns
+     - 8.372 ns
+     - 0.242 ns
+     - 0.041 ns
+   * - ``cmd_out_*``, ``err_out_*``
+     - 1.184 ns
+     - 7.184 ns
+     - 0.726 ns
+     - 0.247 ns
+   * - ``psum_*``
+     - 1.758 ns
+     - 8.758 ns
+     - 0.423 ns
+     - 0.150 ns
+   * - ``scan_in*``, ``scan_out*``
+     - 3.968 ns
+     - 7.968 ns
+     - 0.601 ns
+     - 0.153 ns
+
+Hold slack is the same in ``shift``, and setup slack grows by 29.1 ns with
+the longer period. The chain outputs have the least setup slack because the
+station registers are placed in the west half of the partition and their
+outputs cross it to the east edge.
+
+Clock
+~~~~~
+
+``core_clk`` enters on the west edge and feeds the partition's own tree. The
+table gives the insertion delay from the clock pin at each corner, as the
+Liberty views carry it (rising edge, written without a port driver) and as
+the partition's own timing finds it with the sg13g2_buf_4 driver and late
+derate. Skew is the spread of arrival over all registers, and over the 126
+registers that the port groups start or end at.
+
+.. list-table:: ``core_clk`` of ``acs_pair`` (route-1)
+   :header-rows: 1
+
+   * - Corner
+     - Liberty, min / max
+     - Own timing, min / mean / max
+     - Skew, all registers
+     - Skew, port registers
+   * - slow
+     - 1.633 / 1.866 ns
+     - 1.936 / 2.086 / 2.181 ns
+     - 0.245 ns
+     - 0.052 ns
+   * - typ
+     - 1.057 / 1.198 ns
+     - 1.237 / 1.334 / 1.385 ns
+     - 0.148 ns
+     - 0.035 ns
+   * - fast
+     - 0.735 / 0.847 ns
+     - 0.843 / 0.911 / 0.960 ns
+     - 0.118 ns
+     - 0.033 ns
+
+The top's tree balances the partitions' clock pins against this insertion
+delay.
+
+Pins
+~~~~
+
+The partition is 920.16 by 1194.48 um. Every signal pin is on Metal3 at the
+die boundary, 1.68 um apart, in the band between the two slot memories. The
+chain outputs leave the east edge at the heights of their inputs on the west
+edge.
+
+.. list-table:: Pin map of ``acs_pair``
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - y (um)
+   * - ``psum_*`` (41)
+     - west
+     - Metal3
+     - 478.80 to 546.00
+   * - ``core_clk``, ``core_rst_n``, ``pair_id``, ``scan_*`` (10)
+     - west
+     - Metal3
+     - 552.72 to 567.84
+   * - ``cmd_in_*`` (48)
+     - west
+     - Metal3
+     - 574.56 to 653.52
+   * - ``err_in_*`` (33)
+     - west
+     - Metal3
+     - 660.24 to 714.00
+   * - ``cmd_out_*`` (48)
+     - east
+     - Metal3
+     - 574.56 to 653.52
+   * - ``err_out_*`` (33)
+     - east
+     - Metal3
+     - 660.24 to 714.00
+
+Supply pins and the top's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins of ``acs_pair`` are its TopMetal1 stripes, 2.2 um wide and
+the full height of the partition: 12 for VSS from x = 22.58 um and 12 for
+VDD from x = 60.38 um, each every 75.6 um. The top's TopMetal2 stripes cross
+them, and the top's grid joins every crossing of the same net with a
+TopVia2 array (``flow/elias_acs/pdn.tcl``, grid ``partition_grid``). That
+gives 192 connection points per net in each partition (12 stripes by 16). In
+route-1 the top also placed TopMetal1 stripes of its own between the
+partition's stripes over ``u_pair0``, ``u_pair1`` and ``u_pair3``, which
+connect only to TopMetal2.
+
+Routing over the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs Metal1 to Metal5 over the whole partition. TopMetal1
+holds only the supply stripes, which are pins, so its blanket obstruction is
+left out of the abstract. The top may route on TopMetal1 between the stripes
+and on TopMetal2 anywhere apart from its own stripes. Route-1 runs the
+partial-sum returns, the clock and the scan nets on TopMetal2 over the
+partitions (109 nets over ``u_pair0``, 76 over ``u_pair1``, 40 over
+``u_pair2``) and uses TopMetal1 there for short vertical jogs only (about
+950 um over ``u_pair0``).
+
+Timing model against flat timing
+--------------------------------
+
+The top is implemented and signed off with the partition as a Liberty cell.
+``scripts/model_check.sh`` compares that timing with flat timing of the same
+paths on the hand-off views. The model timing reads the top's netlist and
+parasitics with the partition's Liberty view. The flat timing reads both
+netlists and the partition's parasitics once for each instance. Both read
+the top's constraints of the mode. For each port group of each instance it
+reports the worst setup and hold slack of the paths through the group's
+pins, and it fails when a group has a path in one timing and not in the
+other. The east outputs of ``u_pair3`` drive nothing and are not timed.
+
+The table gives setup at the slow corner and hold at the fast corner in
+``func``. A positive difference means the model is optimistic. In ``shift``
+the paths and differences are the same, and setup slack is 29.1 ns larger.
+
+.. list-table:: Model against flat timing (route-1, ``func``, ns)
+   :header-rows: 1
+
+   * - Instance
+     - Group
+     - Setup model
+     - Setup flat
+     - Diff.
+     - Hold model
+     - Hold flat
+     - Diff.
+   * - ``u_pair0``
+     - ``cmd_in``
+     - 7.310
+     - 6.891
+     - 0.419
+     - 0.306
+     - 0.262
+     - 0.044
+   * - ``u_pair0``
+     - ``err_in``
+     - 8.073
+     - 7.912
+     - 0.161
+     - 0.114
+     - 0.058
+     - 0.056
+   * - ``u_pair0``
+     - ``psum``
+     - 5.672
+     - 5.616
+     - 0.056
+     - 0.801
+     - 0.822
+     - -0.021
+   * - ``u_pair0``
+     - chain out
+     - 5.928
+     - 5.738
+     - 0.190
+     - 0.398
+     - 0.370
+     - 0.028
+   * - ``u_pair0``
+     - scan
+     - 2.646
+     - 2.371
+     - 0.275
+     - 0.284
+     - 0.190
+     - 0.094
+   * - ``u_pair1``
+     - ``cmd_in``
+     - 6.457
+     - 6.220
+     - 0.237
+     - 0.411
+     - 0.412
+     - -0.001
+   * - ``u_pair1``
+     - ``err_in``
+     - 5.928
+     - 5.738
+     - 0.190
+     - 0.398
+     - 0.370
+     - 0.028
+   * - ``u_pair1``
+     - ``psum``
+     - 6.512
+     - 6.474
+     - 0.038
+     - 0.411
+     - 0.423
+     - -0.012
+   * - ``u_pair1``
+     - chain out
+     - 5.673
+     - 5.487
+     - 0.186
+     - 0.591
+     - 0.563
+     - 0.028
+   * - ``u_pair1``
+     - scan
+     - 2.563
+     - 2.308
+     - 0.255
+     - 0.268
+     - 0.162
+     - 0.106
+   * - ``u_pair2``
+     - ``cmd_in``
+     - 6.203
+     - 5.970
+     - 0.233
+     - 0.605
+     - 0.604
+     - 0.001
+   * - ``u_pair2``
+     - ``err_in``
+     - 5.673
+     - 5.487
+     - 0.186
+     - 0.591
+     - 0.563
+     - 0.028
+   * - ``u_pair2``
+     - ``psum``
+     - 7.291
+     - 7.271
+     - 0.020
+     - 0.160
+     - 0.164
+     - -0.004
+   * - ``u_pair2``
+     - chain out
+     - 5.946
+     - 5.808
+     - 0.138
+     - 0.496
+     - 0.441
+     - 0.055
+   * - ``u_pair2``
+     - scan
+     - 3.046
+     - 2.842
+     - 0.204
+     - 0.548
+     - 0.508
+     - 0.040
+   * - ``u_pair3``
+     - ``cmd_in``
+     - 6.476
+     - 6.291
+     - 0.185
+     - 0.509
+     - 0.483
+     - 0.026
+   * - ``u_pair3``
+     - ``err_in``
+     - 5.946
+     - 5.808
+     - 0.138
+     - 0.496
+     - 0.441
+     - 0.055
+   * - ``u_pair3``
+     - ``psum``
+     - 6.897
+     - 6.839
+     - 0.058
+     - 0.154
+     - 0.175
+     - -0.021
+   * - ``u_pair3``
+     - scan
+     - 2.361
+     - 2.162
+     - 0.199
+     - 0.586
+     - 0.690
+     - -0.104
+
+The largest difference is 0.419 ns, setup of the command inputs of
+``u_pair0``. The model is optimistic on the inputs and the chain outputs and
+within 0.06 ns on the partial sums. The largest differences are at
+``u_pair0``, whose command and error nets are the longest (790 um and
+132 um) and reach the pins with the slowest edges. The model's input arcs
+are single values, taken with an ideal edge at the pin, and cannot follow
+the input slew. Every group still has positive flat slack. Flat timing
+remains the sign-off for paths across the hierarchy.
+
+The model contains only the timing seen at the pins: setup and hold at the
+inputs, clock-to-output at the outputs and the insertion delay of the clock
+pin. It leaves out every path that starts and ends inside the partition,
+including the slot memory read paths, the reset synchronizer and the clock
+gating checks of the partition's root clock gates and synthesis clock
+gates. Those are timed by the partition's own sign-off (route-1: setup
++0.524 ns, hold +0.029 ns). The model is written from the constraints of
+both modes together, without case analysis, so the same arcs serve ``func``
+and ``shift``.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure (route-1)
+   * - The top is not signed off. Sign-off of ``elias_acs`` is OPEN on
+       mutants, and ``acs_pair`` gives SIGNOFF PASS.
+     - 25 of 30 mutants caught against a bar of 26
+   * - Idle standard-cell power of the top is above its limit of 15%. The
+       current design puts every top unit behind a root clock gate to meet
+       it, which route-1 does not yet contain.
+     - 32.7% (8.0 of 24.5 mW, typical corner, before the hold repair),
+       ``acs_pair`` 8.2%
+   * - The top's cell count is about twice its estimate of 15,000.
+     - 30,471 after synthesis, 33,173 placed
+   * - Density was not checked and no metal fill is inserted.
+     - left to the chip
+   * - The top was implemented and signed off with partition views that carry
+       the nominal parasitics at every corner. The hand-off views carry the
+       parasitics of each corner.
+     - arcs differ by up to 0.34 ns at slow (``scan_en`` setup) and 0.13 ns
+       at fast, and flat timing closes with the per-corner parasitics
+   * - The timing model is optimistic at the partition's inputs.
+     - up to 0.419 ns in setup and 0.106 ns in hold
