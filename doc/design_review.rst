@@ -114,3 +114,59 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - A key is entered only when its message is written. A message that
        does not fit is dropped and counted.
      - ``backpressure``
+   * - R3-1
+     - ``core_clk`` insertion ran from 3.145 to 4.595 ns over all registers,
+       and the near partition was delayed by buffers to match the far ones,
+       about 18.7 mm of clock wire to the four partition pins.
+     - moderate
+     - A scripted trunk with one buffer per channel feeds the partitions,
+       the tree builder clocks only the top's root gates, and one delay
+       chain balances the top against ``u_pair0``. The hop budget between
+       neighbours is derived in the specification (Clock distribution).
+     - flat timing insertion by instance (route-2)
+   * - R3-2
+     - The longest partial-sum bit of ``u_pair3`` ran 3649 um on Metal4 and
+       Metal5 in the margin below the partitions, not on TopMetal2.
+     - moderate
+     - Bits keep 20 um from the core's edges and the margins are closed to
+       the horizontal layers below TopMetal2.
+     - partial-sum layer check in ``make check-layout``, seen to fail on
+       route-1
+   * - R3-3
+     - Flat timing showed scan paths as the worst into and out of each
+       partition, so the functional buses' slack was not shown.
+     - minor
+     - Flat timing reports command, error, partial-sum and scan buses of
+       each instance separately and fails on a bus with no timed path.
+     - ``scripts/flat_timing.sh``
+   * - R3-4
+     - The top's scan chains were 568, 1921 and 1921 flops against 624 in
+       each partition chain.
+     - minor
+     - Four more top ``core_clk`` chains (``scan_in[14:11]``), about 640
+       flops each.
+     - scan shift simulation of every chain
+   * - R3-5
+     - Loop latency was measured on the RTL only.
+     - minor
+     - The loop latency script measures the final netlists as well.
+     - ``scripts/loop_latency.sh``, seen to fail with an extra stage
+   * - R3-6
+     - The plan gave the top about 15,000 cells; synthesis gives about
+       30,700.
+     - minor
+     - The planned size follows the measured figure and its causes
+       (specification, RTL).
+     - sign-off size check
+   * - R3-7
+     - CI took about 26 minutes against an aim of 20.
+     - minor
+     - CI lanes run side by side on at most 12 processors and the
+       partition is placed once.
+     - clean-clone CI, 15:12
+   * - R3-8
+     - With ``LANE_MULTS`` = 1 nothing guarded against an error in a beam
+       cycle.
+     - minor
+     - The lane asserts the rule (``error_in_beam_cycle``).
+     - one-multiplier regression, ``beam_error`` seen to fire

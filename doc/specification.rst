@@ -797,8 +797,19 @@ The RTL is SystemVerilog, one module per file. The sizing parameter
 ``LANE_MULTS`` (1 or 2) selects the lane's multiplier count, ``P``, D and
 ``KMAX``. It is set in ``acs_config_pkg`` (2, or the value of the define
 ``ACS_LANE_MULTS``), because the hardened partition is instantiated without
-a parameter override. Two multipliers give about 15,000 partition cells and
-are the delivered build.
+a parameter override. Two multipliers give about 17,500 partition cells
+after synthesis and are the delivered build.
+
+The top's own logic synthesizes to about 30,700 cells, twice the first
+estimate of 15,000. Mapped unit by unit without the flow's buffers, the
+combiner takes about 7,200 cells (the sum of four partial sums, the modulus
+square y |y|^2 and the scaled error), the re-detector about 6,200 (two
+detection phases, the frame buffers and the duplicate key table), the
+covariance accumulator about 2,800 and the sequencer about 2,100 (the seed
+column's normalization). Ingress, dispatch, the message queue, the job
+table, the status counts and the command launch take about 3,000 together,
+and synthesis buffers and ties the rest. These counts come from a Yosys
+mapping of each unit to the typical Liberty, outside the flow.
 
 The RTL is frozen at commit df56179, after the first pass of both levels to
 GDS and through sign-off. A later change to any file under ``rtl/`` needs a
