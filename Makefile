@@ -72,8 +72,11 @@ TOP_LATE = $(TOP_SETTINGS) flow/late.mk flow/elias_acs/late.mk
 $(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl flow/elias_acs/clock_partitions.tcl flow/elias_acs/clock_trunk.tcl flow/elias_acs/clock_balance.tcl flow/elias_acs/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 	$(TOP) NUM_CORES=$(ROUTE_CORES) do-cts))
+# The router's late iterations on the top ran ten minutes each on a single
+# short and did not end in 90 minutes, so they stop after ten; the repair
+# stage routes again and signoff's DRC judges what is left.
 $(eval $(call stage,top-route,$(TOP_RESULTS)/4_cts.odb $(TOP_LATE) flow/scripts/global_route.tcl flow/elias_acs/global_route.tcl,$(STAMPS)/top-cts.done,\
-	$(TOP) NUM_CORES=$(ROUTE_CORES) do-route))
+	$(TOP) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=10 do-route))
 $(eval $(call stage,top-final,$(TOP_RESULTS)/5_route.odb $(TOP_LATE) $(PAIR_RESULTS)/6_final.gds,$(STAMPS)/top-route.done $(STAMPS)/pair-final.done,\
 	$(TOP) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
 

@@ -1,22 +1,17 @@
 name,figure,value
-acs_pair,bench_idle_end_ns,4.16612e+06
-acs_pair,bench_idle_start_ns,3.14176e+06
-acs_pair,bench_load_end_ns,1.3056e+06
-acs_pair,bench_load_start_ns,919914
-acs_pair,bench_sweep_cycles,528
-acs_pair,cell_area_um2,265688
-acs_pair,core_area_um2,1.05462e+06
-acs_pair,die_area_um2,1.09911e+06
+acs_pair,cell_area_um2,257340
+acs_pair,core_area_um2,1.0546e+06
+acs_pair,die_area_um2,1.0991e+06
 acs_pair,excepted_endpoints,2918
 acs_pair,exceptions,8
-acs_pair,hold_slack_ns,0.028628
+acs_pair,hold_slack_ns,0.08082
 acs_pair,max_delays_ns,50
 acs_pair,period_ns,10
-acs_pair,power_mw,7.44952
-acs_pair,setup_slack_ns,0.524259
-acs_pair,synth_cells,17550
+acs_pair,power_mw,20.228
+acs_pair,setup_slack_ns,0.56451
+acs_pair,synth_cells,17524
 acs_pair,timed_endpoints,7951
-acs_pair,wire_length_um,776024
+acs_pair,wire_length_um,774680
 elias_acs,bench_idle_end_ns,4.16612e+06
 elias_acs,bench_idle_start_ns,3.14176e+06
 elias_acs,bench_load_end_ns,1.3056e+06

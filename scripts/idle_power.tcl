@@ -43,15 +43,16 @@ if {$spef ne ""} {
 set cells [get_cells -filter "ref_name =~ sg13g2_*" *]
 puts "standard cells: [llength $cells]"
 
-# the clock tree's buffers, and among them those that balance the tree
+# the clock tree's buffers with the core_clk trunk, and among them those
+# that balance the tree
 set tree_cells {}
 set delay_cells {}
 foreach cell $cells {
   set name [get_full_name $cell]
-  if {[string match delaybuf_* $name]} {
+  if {[string match delaybuf_* $name] || [string match clock_delay_* $name]} {
     lappend delay_cells $cell
   }
-  if {[regexp {^(clkbuf|clkload|delaybuf)_} $name]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clock)_} $name]} {
     lappend tree_cells $cell
   }
 }
