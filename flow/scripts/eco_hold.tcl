@@ -55,6 +55,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets that the routing stage left with a violation are routed again too
+set report [open $::env(ECO_ROUTE_DRC) r]
+set violated 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && ![dict exists $touched $name] } {
+    dict set touched $name $net
+    incr violated
+  }
+}
+close $report
+utl::info FLW 952 "$violated nets with a routing violation are routed again."
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -64,7 +77,7 @@ dict for {name net} $touched {
 utl::info FLW 950 "Hold repair changed or moved cells on [dict size $touched] nets."
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_args
 
 # rerouted nets can break the antenna rule again
