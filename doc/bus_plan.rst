@@ -212,3 +212,122 @@ beta = 0.25 of the period that the method allows.
 The scan buses (two inputs and two outputs for each partition) run at
 25 MHz in ``shift`` and take one shift cycle a flop. The chains pass the
 project's scan shift simulation on the final netlists of both levels.
+
+Bus slack
+~~~~~~~~~
+
+Flat timing of route-2 (both netlists on sign-off's parasitics, layouts of
+commit 99ab738 and the repair stage after it) gives the worst setup at the
+slow corner and the worst hold at the fast corner of each bus, scan kept
+apart. ``runs/route-2/buses.txt`` holds the report. The lengths above are
+from route-1 and were not measured again on route-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Bus
+     - Setup, ``func`` (ns)
+     - Hold, ``func`` (ns)
+     - Setup, ``shift`` (ns)
+     - Hold, ``shift`` (ns)
+   * - ``u_pair0``
+     - command
+     - 7.195
+     - 0.255
+     - 36.295
+     - 0.255
+   * - ``u_pair0``
+     - error
+     - 7.799
+     - 0.150
+     - 36.899
+     - 0.150
+   * - ``u_pair0``
+     - psum
+     - 6.334
+     - 0.636
+     - 35.434
+     - 0.636
+   * - ``u_pair0``
+     - scan
+     - 2.987
+     - 0.417
+     - 32.087
+     - 0.417
+   * - ``u_pair1``
+     - command
+     - 6.212
+     - 0.319
+     - 35.312
+     - 0.319
+   * - ``u_pair1``
+     - error
+     - 6.946
+     - 0.347
+     - 36.046
+     - 0.347
+   * - ``u_pair1``
+     - psum
+     - 6.694
+     - 0.527
+     - 35.794
+     - 0.527
+   * - ``u_pair1``
+     - scan
+     - 2.465
+     - 0.230
+     - 31.565
+     - 0.230
+   * - ``u_pair2``
+     - command
+     - 6.271
+     - 0.267
+     - 35.371
+     - 0.267
+   * - ``u_pair2``
+     - error
+     - 7.005
+     - 0.296
+     - 36.105
+     - 0.296
+   * - ``u_pair2``
+     - psum
+     - 6.486
+     - 0.680
+     - 35.586
+     - 0.680
+   * - ``u_pair2``
+     - scan
+     - 2.412
+     - 0.361
+     - 31.512
+     - 0.361
+   * - ``u_pair3``
+     - command
+     - 6.120
+     - 0.355
+     - 35.220
+     - 0.355
+   * - ``u_pair3``
+     - error
+     - 6.855
+     - 0.383
+     - 35.955
+     - 0.383
+   * - ``u_pair3``
+     - psum
+     - 6.210
+     - 0.774
+     - 35.310
+     - 0.774
+   * - ``u_pair3``
+     - scan
+     - 1.559
+     - 0.363
+     - 30.659
+     - 0.363
+
+Every bus closes. The tightest functional hold is the error bus into
+``u_pair0`` at +0.150 ns (+0.058 ns on route-1), and the tightest setup
+outside scan is the command bus into ``u_pair3`` at +6.120 ns.

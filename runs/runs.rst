@@ -91,3 +91,29 @@ table.
      - 33,173
      - 647,481
      - First full pass to GDS
+   * - route-2
+     - ``acs_pair``
+     - 64d1a10
+     - GDS, SIGNOFF PASS, release bars pass
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - Root clock gates and a designed clock trunk
+   * - route-2
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage, SIGNOFF FAIL (electrical, slack, routing, drc)
+     - 0
+     - 0
+     - +1.400
+     - -0.008
+     - 0
+     - 1
+     - 32,725
+     - 652,025
+     - Root clock gates and a designed clock trunk

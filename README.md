@@ -12,67 +12,93 @@ east of it.
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-partition `acs_pair` gives SIGNOFF PASS. The top gives SIGNOFF OPEN: 30
-checks pass and the mutant bar is missed (25 of 30 against 26). Its idle
-power is 32.7% against 15%.
+partition `acs_pair` gives SIGNOFF PASS and passes the release bars. The top
+gives SIGNOFF FAIL on route-2: one TopMetal1 spacing error (routing and
+DRC), a hold miss of 8 ps on two endpoints, two clock buffers over the
+fanout limit and one memory output over its capacitance limit, with the
+mutant bar still open (24 of 30 against 26). Idle power now meets the
+limit at both levels.
 
 ## Targets and results
 
-Figures are from run route-1 (runs/route-1.rst), on layouts built by the
-flow of the commit that carries this README (the partition and the top's
-placement, tree and routing by that of 2160f49, which they share); the RTL
-is unchanged since df56179.
+Figures are from run route-2 (runs/route-2.rst): RTL of commit 64d1a10,
+layouts built by the flow of commit 99ab738 and the top's repair stage of
+the commit after it, signoff verdicts in runs/route-2/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 28 checks | runs/route-1/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | OPEN: 30 checks pass, mutants open | runs/route-1/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.524 ns; `elias_acs` +0.516 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.029 ns; `elias_acs` +0.028 ns (fast corner) | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners: setup +0.516 ns (slow), hold +0.028 ns (fast) | `scripts/flat_timing.sh` |
-| loop latency | at most 16, equal for all four | 13 cycles in all four instances, both multiplier builds | `scripts/loop_latency.sh` |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` passes | runs/route-2/acs_pair_signoff.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | FAIL: electrical, slack, routing, drc; mutants open; 25 checks pass | runs/route-2/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.400 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` -0.008 ns (fast corner, 2 endpoints into `u_msg_mem`) | signoff |
+| flat timing across both levels | closes | setup +0.565 ns (slow); hold -0.008 ns (fast), the same two endpoints; every bus positive | `scripts/flat_timing.sh`, runs/route-2/flat_timing.txt |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh` |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 8.2%; `elias_acs` 32.7% (before the hold repair) | `scripts/idle_power.sh` |
-| static IR drop | 1.5% a level | `acs_pair` 0.053%; `elias_acs` 0.135% | signoff |
-| DRC, LVS | clean | clean at both levels | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.6% (1.13 of 17.0 mW), final layouts | `scripts/idle_power.sh`, runs/route-2/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.078% | signoff |
+| DRC, LVS | clean | `acs_pair` clean; `elias_acs` LVS clean, DRC 1 (TM1.b) | signoff |
+| die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,628 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
-| partition utilization | 52% | 52.4% at placement, 57.0% routed (cells over the core left free by the memories and halos) | floorplan check |
+| partition utilization | 52% | 55.2% routed (cells over the core left free by the memories and halos) | layout check |
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
-| cells, `acs_pair` | about 15,000 | 17,550 after synthesis, 19,353 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,471 after synthesis (24,785 without buffers and ties), 33,173 placed | signoff |
-| scan chains | every chain shifts | 2 partition and 11 top chains pass | `scripts/scan_shift.sh` |
+| cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
+| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,725 placed (specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass; top core chains 641 flops or fewer | `scripts/scan_shift.sh` |
+| partial sums on TopMetal2 | over the partitions | 108 of 164 bits; 56 leave it on TopMetal1 jogs | `make check-layout` |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
 
 Closed: specification, interface, integration notes, bus plan and review
 table (doc/); the bit-exact reference model and stimulus generator; the RTL
-of both levels at full size; the top's bench (twelve runs, both multiplier
-builds) and the partition's own bench; the flow of both levels to GDS with
-the partition's routed views; the partition's sign-off; the project's own
-scripts for scan shift, loop latency, idle power, flat timing, the bus report
-and the floorplan and layout checks; CI.
+of both levels at full size, with a root clock gate for every top unit; the
+top's bench and the partition's own port-level bench, which is its main
+bench; the flow of both levels to GDS with a scripted core_clk trunk; the
+partition's sign-off and release bars; the project's own scripts for scan
+shift, loop latency (RTL and netlists), idle power, flat timing with bus
+slack by bus, the model check, the floorplan, layout and partial-sum layer
+checks; hand-off views (`make handoff`); CI (about 15 minutes).
 
-RTL freeze: the RTL is frozen at commit df56179 (the RTL files have not
-changed since). A later RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit and its run record.
+RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
+review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
 
 Open, each listed in signoff/pending:
 
-- Idle power of the top: 32.7% against 15%. Of the 8.0 mW idle, 5.5 mW is
-  the ungated part of the top's clock tree, 2.7 mW of it the buffers that
-  balance the top's registers against the partitions' 2 ns insertion delay.
-  Without them it would read about 25%. Meeting the limit needs a root clock
-  gate for the covariance, dispatch and job units, and a balance that does
-  not toggle in idle.
-- Mutants of the top: 25 of 30 (bar 26), the only check of the top's
-  sign-off that is open. At a release only the top's bench
-  counts, and it catches 13 of 20 control mutants of the partition (bar 14);
-  the partition's own bench, an extra bench, catches 20 of 20.
-- The top's cell count is about twice its estimate (runs/place.rst).
+- The top's routing and DRC: one TopMetal1 spacing error over `u_pair0`
+  on a scan connection. The top routes on TopMetal1 over the partitions
+  (16.5 mm), because the partition's abstract leaves TopMetal1 open, and
+  the same cause takes 56 partial-sum bits off TopMetal2.
+- The top's hold at the fast corner, -0.008 ns on two endpoints into
+  `u_msg_mem` A_MEN, left by a repair stage timed with the parasitics of
+  the layout before it.
+- The top's electrical check: two clock root buffers of gated nets with a
+  fanout of 16 (limit 8), and `u_msg_mem` B_DOUT[15] at 67.6 fF (limit 64).
+- Mutants of the top: 24 of 30 (bar 26). The six survivors change no
+  output at the top's ports and the tool's proof does not decide them, so
+  no test reaches them; the top fails the release bar on this item.
+- The partition's views are written with the flow's nominal parasitics at
+  every corner; the hand-off views use sign-off's per-corner extraction.
 - DRC density was not checked by signoff (its note); no fill for metal
   density is inserted beyond the flow's own.
+- `make signoff` has not yet been run from a clean checkout on this flow.
+
+## Hand-off views
+
+`make handoff` writes these into build/handoff from the final database of
+each level; it fails when one of them is missing or empty, or a tool
+reports an error.
+
+| File | Level | Corner or mode |
+|---|---|---|
+| `elias_acs.gds`, `acs_pair.gds` | top (four partitions and ten memories merged), partition | |
+| `elias_acs.lef`, `acs_pair.lef` | top, partition | |
+| `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | both | slow (1.08 V, 125 C), typical, fast |
+| `elias_acs.v`, `acs_pair.v` | both, final with scan | |
+| `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
+
+Not yet built from route-2's layouts.
 
 ## Tools
 
@@ -88,9 +114,10 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
 | `make route` | both levels to GDS, with the partition's views and the top's hold repair |
 | `make signoff` | `make route`, then signoff at both levels and the project's own checks (scripts/signoff.sh); hours, outside CI |
-| `make handoff` | GDS, netlists, parasitics, the partition's abstract and timing views, and the constraints by mode, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
-| `tb/regress.sh 2` or `tb/regress.sh 1` | the twelve bench runs in one build (`long` adds the largest configuration) |
+| `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
+| `scripts/model_check.sh` | the partition's timing model against flat timing, by port group and instance |
 | `tb/xcheck.sh` | the four-state simulation in Icarus |
 | `python3 model/make_cases.py` | regenerates tests/cases |
 
