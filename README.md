@@ -58,7 +58,7 @@ bench; the flow of both levels to GDS with a scripted core_clk trunk; the
 partition's sign-off and release bars; the project's own scripts for scan
 shift, loop latency (RTL and netlists), idle power, flat timing with bus
 slack by bus, the model check, the floorplan, layout and partial-sum layer
-checks; hand-off views (`make handoff`); CI (about 15 minutes).
+checks; hand-off views (`make handoff`); CI (11 steps in 7:30 on a clean clone of 5850a80 with the machine otherwise idle, 15:12 under load).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
