@@ -69,7 +69,7 @@ $(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_fl
 	$(TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
 
 TOP_LATE = $(TOP_SETTINGS) flow/late.mk flow/elias_acs/late.mk
-$(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl flow/elias_acs/clock_partitions.tcl flow/elias_acs/clock_trunk.tcl flow/elias_acs/clock_balance.tcl flow/elias_acs/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
+$(eval $(call stage,top-cts,$(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_LATE) flow/scripts/post_cts.tcl flow/elias_acs/clock_fanout.tcl flow/elias_acs/clock_partitions.tcl flow/elias_acs/clock_trunk.tcl flow/elias_acs/clock_balance.tcl flow/elias_acs/post_cts.tcl constraints/elias_acs.sdc constraints/elias_acs_interface.sdc,$(STAMPS)/top-place.done,\
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 	$(TOP) NUM_CORES=$(ROUTE_CORES) do-cts))
 # The router's late iterations on the top ran ten minutes each on a single
@@ -88,7 +88,7 @@ $(eval $(call stage,top-eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gd
 	signoff run signoff/elias_acs.toml -D variant=base --only parasitics --out build/signoff-top-base -j $(ROUTE_CORES) && \
 	mkdir -p $(ECO_RESULTS) && cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/elias_acs/base/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.03 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 && \
+	  ECO_ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/elias_acs/base/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_BUFFER_CELL=sg13g2_buf_4 && \
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done

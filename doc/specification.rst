@@ -545,7 +545,10 @@ which drives that partition's clock pin and the next segment east, 960 um
 over the partition on TopMetal2. The tree builder sees only the top's
 registers, whose branches all start at a root gate, so it balances gates and
 not leaves. Its delay buffers stand in front of gates, and those behind a
-gate are stopped with it.
+gate are stopped with it. A gated region narrower than the buffer distance
+gets all sixteen branches on its root buffer, so every clock buffer that
+drives more than eight loads is given one more level, a copy of itself for
+each group of eight nearby loads, to meet the Liberty fanout limit.
 
 The partitions are clocked one trunk hop later each going east, and the
 top's registers are balanced against ``u_pair0``'s. After the tree is built,
@@ -587,7 +590,9 @@ macros. The band holds capture and the lane, the west strip the station
 inputs and the partial-sum launch, and the east strip the chain outputs. All
 partition pins are on the west and east edges, the outputs to the east at
 the same heights as their inputs to the west. The partition routes on Metal1
-to Metal5 and TopMetal1 and leaves TopMetal2 to the top.
+to Metal5 and TopMetal1 and leaves TopMetal2 to the top. The top closes
+TopMetal1 over each partition itself, because the partition's abstract
+leaves the layer open between the supply stripes.
 
 Utilization is the standard-cell area over the core area left free by the
 macros and their halos, 52% at placement. It is measured by the project's

@@ -22,6 +22,19 @@ foreach layer_name {Metal1 Metal3 Metal5} {
   odb::dbObstruction_create $block $layer $region_east [$core yMax] [$die xMax] [$die yMax]
 }
 
+# TopMetal1 belongs to the partitions, whose supply stripes run on it, and
+# the top routes over them on TopMetal2 alone. The abstract leaves TopMetal1
+# open between the stripes, so it is closed over each partition here; the
+# top had routed 16 mm on it there, with one spacing error. An obstruction in
+# the abstract would also close TopMetal2 in the global router.
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "acs_pair" } {
+    set bbox [$inst getBBox]
+    odb::dbObstruction_create $block $top_metal1 [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+  }
+}
+
 # The partial sums' repeaters and nets were held through placement and the
 # clock tree, as were the core_clk trunk and its delay stages. They are
 # released here, because antenna repair must be able to

@@ -5,8 +5,11 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+proc read_extracted {} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+read_extracted
 report_worst_slack -min -digits 3
 
 # cells and places before the repair
@@ -18,7 +21,33 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# A driver over its capacitance limit with the extracted wires gets a buffer
+# beside it. repair_design, which estimates the wires, left the memory's read
+# data pin over the limit.
+with_output_to_variable capacitance_report { report_check_types -max_capacitance -violators }
+set overloaded 0
+foreach line [split $capacitance_report "\n"] {
+  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set bbox [[sta::sta_to_db_pin $pin] getBBox]
+  insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -net $net \
+    -location [list [ord::dbu_to_microns [$bbox xCenter]] [ord::dbu_to_microns [$bbox yCenter]]] \
+    -buffer_name eco_load_buffer -net_name eco_load_net
+  incr overloaded
+}
+utl::info FLW 953 "$overloaded drivers over their capacitance limit get a buffer."
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing estimates every net from placement as it works, which read
+# one endpoint 0.18 ns better than the extraction did, so the endpoints are
+# judged again with the extracted parasitics (new nets keep their estimate)
+read_extracted
+report_worst_slack -min -digits 3
 
 # repair_timing leaves some endpoints (RSZ-0064), such as a scan input whose
 # driver also has setup-critical loads; each gets delay cells on its own pin
