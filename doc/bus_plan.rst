@@ -51,7 +51,8 @@ Buses
      - west pins of ``u_pairk`` over the nearer partitions to the capture
        registers
      - TopMetal2 over the partitions, one track a bit
-     - two a bit: beside the pin and beside the top region
+     - two a bit: in the channel west of the partition and beside the top
+       region, both at the bit's track height
      - capture register in the top
      - 1
    * - ``core_clk``
@@ -105,8 +106,10 @@ own delay is negligible and the wire is a lumped load of about 260 fF plus
 coupling. One repeater drives the whole crossing (zeta = 1). Its delay at
 the slow corner is about 0.1 ns + 0.55 kOhm x 0.4 pF = 0.3 ns, well inside
 2.5 ns. A second repeater beside the top region isolates the crossing from
-the capture logic, and a repeater beside the pin isolates it from the
-partition's small output buffer.
+the capture logic. The first repeater stands in the channel west of the
+partition at the bit's track height, and the partition's output buffer
+drives the wire up or down the channel to it (at most about 600 um on the
+channel's vertical layers).
 
 The command and error hops are 40 um of Metal3 across a channel. Their
 delay is that of the station's output buffer and is about 0.1 ns, so no
@@ -120,9 +123,11 @@ The pins of a partition lie in the band between its two memories, about
 stripes. 123 partial-sum bits cross ``u_pair0``, 82 cross ``u_pair1`` and
 41 cross ``u_pair2``, together with the clock and scan nets. Each crossing
 bit is therefore given a height of its own, spread evenly over the core
-(one bit every 9.7 um), and the repeater beside the top region is placed at
-that height. The repeater beside the pin drives the bit up or down in the
-channel to that height. The bits of the three partitions are interleaved,
+(one bit every 9.7 um), and both repeaters are placed at that height. The
+pin reaches the height in the channel west of its partition, and from the
+first repeater the bit runs straight along one TopMetal2 track, because
+over a partition there is no vertical layer to change height on. The top
+closes TopMetal1 over every partition. The bits of the three partitions are interleaved,
 so every track over ``u_pair0`` carries one bit. The repeaters and the nets
 between them are excluded from timing repair, which would otherwise place
 its own buffers over the partitions and legalize them into different
@@ -216,11 +221,11 @@ project's scan shift simulation on the final netlists of both levels.
 Bus slack
 ~~~~~~~~~
 
-Flat timing of route-2 (both netlists on sign-off's parasitics, layouts of
-commit 99ab738 and the repair stage after it) gives the worst setup at the
-slow corner and the worst hold at the fast corner of each bus, scan kept
-apart. ``runs/route-2/buses.txt`` holds the report. The lengths above are
-from route-1 and were not measured again on route-2.
+Flat timing of route-4 (both netlists on sign-off's parasitics, the
+partition of route-2 and the top after its repair stage) gives the worst
+setup at the slow corner and the worst hold at the fast corner of each bus,
+scan kept apart. ``runs/route-4/buses.txt`` holds the report. The lengths
+above are from route-1 and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -233,101 +238,103 @@ from route-1 and were not measured again on route-2.
      - Hold, ``shift`` (ns)
    * - ``u_pair0``
      - command
-     - 7.195
-     - 0.255
-     - 36.295
-     - 0.255
+     - 7.299
+     - 0.260
+     - 36.399
+     - 0.260
    * - ``u_pair0``
      - error
-     - 7.799
-     - 0.150
-     - 36.899
-     - 0.150
+     - 7.870
+     - 0.137
+     - 36.970
+     - 0.137
    * - ``u_pair0``
      - psum
-     - 6.334
-     - 0.636
-     - 35.434
-     - 0.636
+     - 6.292
+     - 0.644
+     - 35.392
+     - 0.644
    * - ``u_pair0``
      - scan
-     - 2.987
-     - 0.417
-     - 32.087
-     - 0.417
+     - 2.799
+     - 0.414
+     - 31.899
+     - 0.414
    * - ``u_pair1``
      - command
-     - 6.212
-     - 0.319
-     - 35.312
-     - 0.319
+     - 6.197
+     - 0.323
+     - 35.297
+     - 0.323
    * - ``u_pair1``
      - error
-     - 6.946
-     - 0.347
-     - 36.046
-     - 0.347
+     - 6.932
+     - 0.352
+     - 36.032
+     - 0.352
    * - ``u_pair1``
      - psum
-     - 6.694
-     - 0.527
-     - 35.794
-     - 0.527
+     - 6.588
+     - 0.551
+     - 35.688
+     - 0.551
    * - ``u_pair1``
      - scan
-     - 2.465
-     - 0.230
-     - 31.565
-     - 0.230
+     - 2.382
+     - 0.204
+     - 31.483
+     - 0.204
    * - ``u_pair2``
      - command
-     - 6.271
-     - 0.267
-     - 35.371
-     - 0.267
+     - 6.197
+     - 0.310
+     - 35.297
+     - 0.310
    * - ``u_pair2``
      - error
-     - 7.005
-     - 0.296
-     - 36.105
-     - 0.296
+     - 6.931
+     - 0.339
+     - 36.031
+     - 0.339
    * - ``u_pair2``
      - psum
-     - 6.486
-     - 0.680
-     - 35.586
-     - 0.680
+     - 6.279
+     - 0.652
+     - 35.379
+     - 0.652
    * - ``u_pair2``
      - scan
-     - 2.412
-     - 0.361
-     - 31.512
-     - 0.361
+     - 2.320
+     - 0.227
+     - 31.420
+     - 0.227
    * - ``u_pair3``
      - command
-     - 6.120
-     - 0.355
-     - 35.220
-     - 0.355
+     - 6.105
+     - 0.369
+     - 35.205
+     - 0.369
    * - ``u_pair3``
      - error
-     - 6.855
-     - 0.383
-     - 35.955
-     - 0.383
+     - 6.839
+     - 0.398
+     - 35.939
+     - 0.398
    * - ``u_pair3``
      - psum
-     - 6.210
-     - 0.774
-     - 35.310
-     - 0.774
+     - 5.774
+     - 0.719
+     - 34.874
+     - 0.719
    * - ``u_pair3``
      - scan
-     - 1.559
-     - 0.363
-     - 30.659
-     - 0.363
+     - 1.978
+     - 0.376
+     - 31.078
+     - 0.376
 
 Every bus closes. The tightest functional hold is the error bus into
-``u_pair0`` at +0.150 ns (+0.058 ns on route-1), and the tightest setup
-outside scan is the command bus into ``u_pair3`` at +6.120 ns.
+``u_pair0`` at +0.137 ns (+0.150 ns on route-2). The tightest setup outside
+scan is the partial sum of ``u_pair3`` at +5.774 ns, 0.44 ns less than on
+route-2. Its first repeater now stands at the track's height, so the
+partition's own output buffer drives the wire along the channel to it.

@@ -117,3 +117,29 @@ table.
      - 32,725
      - 652,025
      - Root clock gates and a designed clock trunk
+   * - route-3
+     - ``elias_acs``
+     - 64d1a10
+     - detailed route, stopped in router iteration 10
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 62 (router)
+     - not measured
+     - 652,025
+     - TopMetal1 closed over the partitions (route-3, stopped)
+   * - route-4
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage, SIGNOFF OPEN (routing, drc, lvs, mutants)
+     - 0
+     - 0
+     - +1.335
+     - +0.044
+     - 0
+     - 11
+     - 32,764
+     - 652,025
+     - Partial sums on straight TopMetal2 tracks (route-4)

@@ -2,11 +2,12 @@
 # TopMetal2, the only layer that runs east to west over them. Their pins sit
 # in a band about 220 um tall, which holds about 40 TopMetal2 tracks between
 # the supply stripes, so each bit is given a height of its own, spread over
-# the whole core. A repeater beside the pin, which the partition drives with
-# a small buffer, drives the bit to a second repeater at that height beside
-# the top region. The repeaters and
-# the nets between them are kept from later repair, which would scatter
-# repeaters over the channels and cross the partitions again.
+# the whole core. The pin reaches that height in the channel west of its
+# partition, where a repeater drives the bit straight along its track to a
+# second repeater beside the top region. Over a partition TopMetal2 has no
+# vertical layer to jog on, so the bit must not change height there. The
+# repeaters and the nets between them are kept from later repair, which
+# would scatter repeaters over the channels and cross the partitions again.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [ord::microns_to_dbu 3.78]
@@ -115,8 +116,7 @@ foreach entry $ordered {
   strip_buffers $net
   set bit_name [string map {[ _ ] {}} $bit_name]
 
-  set pin_y [expr (([[$pin getBBox] yMin] - [$core yMin]) / $row_height) * $row_height + [$core yMin]]
-  foreach {channel height} [list $index $pin_y 0 $y] {
+  foreach channel [list $index 0] {
     if { $channel == 0 } {
       set west $region_east
     } else {
@@ -126,7 +126,7 @@ foreach entry $ordered {
     set x [expr ($west + $east) / 2]
     set name psum_repeater_${index}_${channel}_$bit_name
     set repeater [odb::dbInst_create $block $repeater_master $name]
-    $repeater setLocation $x $height
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_out]
     foreach load [$net getITerms] {

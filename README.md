@@ -13,39 +13,41 @@ east of it.
 
 The design is **not signed off**. Both levels are routed to GDS. The
 partition `acs_pair` gives SIGNOFF PASS and passes the release bars. The top
-gives SIGNOFF FAIL on route-2: one TopMetal1 spacing error (routing and
-DRC), a hold miss of 8 ps on two endpoints, two clock buffers over the
-fanout limit and one memory output over its capacitance limit, with the
-mutant bar still open (24 of 30 against 26). Idle power now meets the
-limit at both levels.
+gives SIGNOFF FAIL on route-4. Its timing, electrical rules, IR drop and
+idle power now pass, and flat timing closes across both levels, but 23
+shorts and 21 spacing errors remain on TopMetal2 over `u_pair0` among
+partial-sum bits and scan connections (routing, DRC and LVS), and the
+mutant bar is missed (24 of 30 against 26).
 
 ## Targets and results
 
-Figures are from run route-2 (runs/route-2.rst): RTL of commit 64d1a10,
-layouts built by the flow of commit 99ab738 and the top's repair stage of
-the commit after it, signoff verdicts in runs/route-2/.
+Figures are from run route-2 for `acs_pair` (runs/route-2.rst, flow of
+commit 99ab738) and run route-4 for `elias_acs` (runs/route-4.rst, flow of
+commit 39760ad with the partial-sum placement of the commit that records
+it), both with the RTL of commit 64d1a10. Sign-off excerpts are in
+runs/route-2/ and runs/route-4/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
 | `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` passes | runs/route-2/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | FAIL: electrical, slack, routing, drc; mutants open; 25 checks pass | runs/route-2/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.400 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` -0.008 ns (fast corner, 2 endpoints into `u_msg_mem`) | signoff |
-| flat timing across both levels | closes | setup +0.565 ns (slow); hold -0.008 ns (fast), the same two endpoints; every bus positive | `scripts/flat_timing.sh`, runs/route-2/flat_timing.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | FAIL: lvs fails, routing, drc and mutants open; slack and electrical pass but failed on pending rows left from route-2, since removed | runs/route-4/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.335 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.044 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.044 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/route-4/flat_timing.txt |
 | loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh` |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.6% (1.13 of 17.0 mW), final layouts | `scripts/idle_power.sh`, runs/route-2/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.078% | signoff |
-| DRC, LVS | clean | `acs_pair` clean; `elias_acs` LVS clean, DRC 1 (TM1.b) | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.5% (1.10 of 17.06 mW), final layouts | `scripts/idle_power.sh`, runs/route-4/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` passes (route-2: 0.078%; route-4's figure was not kept) | signoff |
+| DRC, LVS | clean | `acs_pair` clean; `elias_acs` DRC 11 (TM2.b), LVS two shorts among partial-sum nets | signoff |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,628 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
 | partition utilization | 52% | 55.2% routed (cells over the core left free by the memories and halos) | layout check |
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,725 placed (specification, RTL, gives the causes) | signoff |
+| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,764 placed (specification, RTL, gives the causes) | signoff |
 | scan chains | every chain shifts | 2 partition and 15 top chains pass; top core chains 641 flops or fewer | `scripts/scan_shift.sh` |
-| partial sums on TopMetal2 | over the partitions | 108 of 164 bits; 56 leave it on TopMetal1 jogs | `make check-layout` |
+| partial sums on TopMetal2 | over the partitions | 160 of 164 bits; 4 of `u_pair1` leave it for up to 15.6 um in the margin at the channel's end | `make check-layout` |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
@@ -65,18 +67,18 @@ review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
 
 Open, each listed in signoff/pending:
 
-- The top's routing and DRC: one TopMetal1 spacing error over `u_pair0`
-  on a scan connection. The top routes on TopMetal1 over the partitions
-  (16.5 mm), because the partition's abstract leaves TopMetal1 open, and
-  the same cause takes 56 partial-sum bits off TopMetal2.
-- The top's hold at the fast corner, -0.008 ns on two endpoints into
-  `u_msg_mem` A_MEN, left by a repair stage timed with the parasitics of
-  the layout before it.
-- The top's electrical check: two clock root buffers of gated nets with a
-  fanout of 16 (limit 8), and `u_msg_mem` B_DOUT[15] at 67.6 fF (limit 64).
-- Mutants of the top: 24 of 30 (bar 26). The six survivors change no
-  output at the top's ports and the tool's proof does not decide them, so
-  no test reaches them; the top fails the release bar on this item.
+- The top's routing, DRC and LVS: 23 shorts and 21 spacing errors on
+  TopMetal2 over `u_pair0` (TM2.b 11 times, two LVS shorts). Eight of the
+  123 crossing partial-sum bits have their two repeaters on different rows
+  after legalization, so they change track over a partition, where
+  TopMetal2 is the only layer. The top now closes TopMetal1 over the
+  partitions, so none of its wires run there (route-2: 16.5 mm).
+- Four partial-sum bits of `u_pair1` leave TopMetal2 for up to 15.6 um in
+  the margin at the end of the channel west of it.
+- Mutants of the top: 24 of 30 (bar 26), missed after three attempts. The
+  six survivors leave every top output unchanged in every cycle of all
+  twelve runs, and the tool's proof stops at its CPU limit on each, so no
+  test reaches them; the top fails the release bar on this item.
 - The partition's views are written with the flow's nominal parasitics at
   every corner; the hand-off views use sign-off's per-corner extraction.
 - DRC density was not checked by signoff (its note); no fill for metal
@@ -98,7 +100,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-Not yet built from route-2's layouts.
+Built from route-2's partition and route-4's top (see runs/route-4.rst).
 
 ## Tools
 
