@@ -11,9 +11,10 @@ processor. The partition is described as well, because its views are
 delivered with the block and because the top's timing rests on its timing
 model.
 
-Measured figures in this document come from run route-1 at commit f0bd0d2,
-the routed top after its hold repair (``eco``) with the routed partition
-(``base``). They are to be refreshed from the final run. The design is not
+Measured figures in this document come from run route-1 at commit f0bd0d2
+where a table or sentence names route-1, and from run route-4 (the top of
+commit 3a8c00e with the partition of route-2) where it names route-4. The
+route-1 figures are to be refreshed from the final run. The design is not
 signed off (see Known limits).
 
 Clocks and resets
@@ -405,12 +406,17 @@ Routing over the partition
 
 The abstract obstructs Metal1 to Metal5 over the whole partition. TopMetal1
 holds only the supply stripes, which are pins, so its blanket obstruction is
-left out of the abstract. The top may route on TopMetal1 between the stripes
-and on TopMetal2 anywhere apart from its own stripes. Route-1 runs the
-partial-sum returns, the clock and the scan nets on TopMetal2 over the
-partitions (109 nets over ``u_pair0``, 76 over ``u_pair1``, 40 over
-``u_pair2``) and uses TopMetal1 there for short vertical jogs only (about
-950 um over ``u_pair0``).
+left out of the abstract: with it, the global router also closes TopMetal2
+over the partition. The top closes TopMetal1 over each partition with an
+obstruction of its own (``flow/elias_acs/global_route.tcl``) and routes
+there on TopMetal2 alone, apart from its own stripes. A net that crosses a
+partition must therefore reach its final height in a channel. Each crossing
+partial-sum bit has a track of its own, with a repeater at that height in
+the channel west of its partition and one beside the top region. In route-4
+the scan connections that cross ``u_pair0`` have no assigned track, and
+eight bits have their two repeaters on different rows, which leaves shorts
+on TopMetal2 over ``u_pair0`` (run record Partial sums on straight
+TopMetal2 tracks).
 
 Timing model against flat timing
 --------------------------------
@@ -429,7 +435,7 @@ The table gives setup at the slow corner and hold at the fast corner in
 ``func``. A positive difference means the model is optimistic. In ``shift``
 the paths and differences are the same, and setup slack is 29.1 ns larger.
 
-.. list-table:: Model against flat timing (route-1, ``func``, ns)
+.. list-table:: Model against flat timing (route-4, ``func``, ns)
    :header-rows: 1
 
    * - Instance
@@ -442,160 +448,162 @@ the paths and differences are the same, and setup slack is 29.1 ns larger.
      - Diff.
    * - ``u_pair0``
      - ``cmd_in``
-     - 7.310
-     - 6.891
-     - 0.419
-     - 0.306
-     - 0.262
-     - 0.044
+     - 7.644
+     - 7.299
+     - 0.345
+     - 0.290
+     - 0.260
+     - 0.030
    * - ``u_pair0``
      - ``err_in``
-     - 8.073
-     - 7.912
-     - 0.161
-     - 0.114
-     - 0.058
-     - 0.056
+     - 8.024
+     - 7.870
+     - 0.154
+     - 0.179
+     - 0.137
+     - 0.042
    * - ``u_pair0``
      - ``psum``
-     - 5.672
-     - 5.616
-     - 0.056
-     - 0.801
-     - 0.822
+     - 6.366
+     - 6.292
+     - 0.074
+     - 0.623
+     - 0.644
      - -0.021
    * - ``u_pair0``
      - chain out
-     - 5.928
-     - 5.738
-     - 0.190
-     - 0.398
-     - 0.370
-     - 0.028
+     - 6.368
+     - 6.197
+     - 0.171
+     - 0.322
+     - 0.323
+     - -0.001
    * - ``u_pair0``
      - scan
-     - 2.646
-     - 2.371
-     - 0.275
-     - 0.284
-     - 0.190
-     - 0.094
+     - 3.206
+     - 2.799
+     - 0.407
+     - 0.308
+     - 0.414
+     - -0.106
    * - ``u_pair1``
      - ``cmd_in``
-     - 6.457
-     - 6.220
-     - 0.237
-     - 0.411
-     - 0.412
+     - 6.368
+     - 6.197
+     - 0.171
+     - 0.322
+     - 0.323
      - -0.001
    * - ``u_pair1``
      - ``err_in``
-     - 5.928
-     - 5.738
-     - 0.190
-     - 0.398
-     - 0.370
-     - 0.028
+     - 7.114
+     - 6.932
+     - 0.182
+     - 0.375
+     - 0.352
+     - 0.023
    * - ``u_pair1``
      - ``psum``
-     - 6.512
-     - 6.474
-     - 0.038
-     - 0.411
-     - 0.423
-     - -0.012
+     - 6.651
+     - 6.588
+     - 0.063
+     - 0.535
+     - 0.551
+     - -0.016
    * - ``u_pair1``
      - chain out
-     - 5.673
-     - 5.487
-     - 0.186
-     - 0.591
-     - 0.563
-     - 0.028
+     - 6.365
+     - 6.197
+     - 0.168
+     - 0.313
+     - 0.310
+     - 0.003
    * - ``u_pair1``
      - scan
-     - 2.563
-     - 2.308
-     - 0.255
-     - 0.268
-     - 0.162
-     - 0.106
-   * - ``u_pair2``
-     - ``cmd_in``
-     - 6.203
-     - 5.970
-     - 0.233
-     - 0.605
-     - 0.604
-     - 0.001
-   * - ``u_pair2``
-     - ``err_in``
-     - 5.673
-     - 5.487
-     - 0.186
-     - 0.591
-     - 0.563
-     - 0.028
-   * - ``u_pair2``
-     - ``psum``
-     - 7.291
-     - 7.271
-     - 0.020
-     - 0.160
-     - 0.164
-     - -0.004
-   * - ``u_pair2``
-     - chain out
-     - 5.946
-     - 5.808
-     - 0.138
-     - 0.496
-     - 0.441
-     - 0.055
-   * - ``u_pair2``
-     - scan
-     - 3.046
-     - 2.842
+     - 2.160
+     - 2.382
+     - -0.222
+     - 0.117
      - 0.204
-     - 0.548
-     - 0.508
-     - 0.040
+     - -0.087
+   * - ``u_pair2``
+     - ``cmd_in``
+     - 6.365
+     - 6.197
+     - 0.168
+     - 0.313
+     - 0.310
+     - 0.003
+   * - ``u_pair2``
+     - ``err_in``
+     - 7.111
+     - 6.931
+     - 0.180
+     - 0.366
+     - 0.339
+     - 0.027
+   * - ``u_pair2``
+     - ``psum``
+     - 6.334
+     - 6.279
+     - 0.055
+     - 0.636
+     - 0.652
+     - -0.016
+   * - ``u_pair2``
+     - chain out
+     - 6.293
+     - 6.105
+     - 0.188
+     - 0.358
+     - 0.369
+     - -0.011
+   * - ``u_pair2``
+     - scan
+     - 2.087
+     - 2.320
+     - -0.233
+     - 0.101
+     - 0.227
+     - -0.126
    * - ``u_pair3``
      - ``cmd_in``
-     - 6.476
-     - 6.291
-     - 0.185
-     - 0.509
-     - 0.483
-     - 0.026
+     - 6.293
+     - 6.105
+     - 0.188
+     - 0.358
+     - 0.369
+     - -0.011
    * - ``u_pair3``
      - ``err_in``
-     - 5.946
-     - 5.808
-     - 0.138
-     - 0.496
-     - 0.441
-     - 0.055
+     - 7.038
+     - 6.839
+     - 0.199
+     - 0.412
+     - 0.398
+     - 0.014
    * - ``u_pair3``
      - ``psum``
-     - 6.897
-     - 6.839
-     - 0.058
-     - 0.154
-     - 0.175
-     - -0.021
+     - 5.800
+     - 5.774
+     - 0.026
+     - 0.718
+     - 0.719
+     - -0.001
    * - ``u_pair3``
      - scan
-     - 2.361
-     - 2.162
-     - 0.199
-     - 0.586
-     - 0.690
-     - -0.104
+     - 1.713
+     - 1.978
+     - -0.265
+     - 0.221
+     - 0.376
+     - -0.155
 
-The largest difference is 0.419 ns, setup of the command inputs of
-``u_pair0``. The model is optimistic on the inputs and the chain outputs and
-within 0.06 ns on the partial sums. The largest differences are at
+The chain outputs of ``u_pair3`` drive nothing and have no row. The
+largest difference is 0.407 ns, setup of the scan inputs of ``u_pair0``,
+and the command inputs of ``u_pair0`` follow with 0.345 ns (0.419 ns in
+route-1). The model is optimistic on the inputs and the chain outputs and
+within 0.08 ns on the partial sums. The largest differences are at
 ``u_pair0``, whose command and error nets are the longest (790 um and
 132 um) and reach the pins with the slowest edges. The model's input arcs
 are single values, taken with an ideal edge at the pin, and cannot follow
@@ -619,17 +627,14 @@ Known limits
    :header-rows: 1
 
    * - Limit
-     - Figure (route-1)
-   * - The top is not signed off. Sign-off of ``elias_acs`` is OPEN on
-       mutants, and ``acs_pair`` gives SIGNOFF PASS.
-     - 25 of 30 mutants caught against a bar of 26
-   * - Idle standard-cell power of the top is above its limit of 15%. The
-       current design puts every top unit behind a root clock gate to meet
-       it, which route-1 does not yet contain.
-     - 32.7% (8.0 of 24.5 mW, typical corner, before the hold repair),
-       ``acs_pair`` 8.2%
+     - Figure (route-4)
+   * - The top is not signed off. Sign-off of ``elias_acs`` fails on
+       routing, DRC and LVS and misses the mutant bar, and ``acs_pair``
+       gives SIGNOFF PASS.
+     - 23 shorts and 21 spacing errors on TopMetal2 over ``u_pair0``; 24 of
+       30 mutants caught against a bar of 26
    * - The top's cell count is about twice its estimate of 15,000.
-     - 30,471 after synthesis, 33,173 placed
+     - 30,696 after synthesis, 32,764 placed
    * - Density was not checked and no metal fill is inserted.
      - left to the chip
    * - The top was implemented and signed off with partition views that carry
@@ -638,4 +643,4 @@ Known limits
      - arcs differ by up to 0.34 ns at slow (``scan_en`` setup) and 0.13 ns
        at fast, and flat timing closes with the per-corner parasitics
    * - The timing model is optimistic at the partition's inputs.
-     - up to 0.419 ns in setup and 0.106 ns in hold
+     - up to 0.407 ns in setup and 0.042 ns in hold (``func``)

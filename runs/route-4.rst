@@ -118,12 +118,15 @@ Sign-off
      - OPEN, 24 of 30
    * - IR drop
      - 0.078%
-     - PASS (the figure was not kept)
+     - 0.069% (VSS), 0.059% (VDD)
 
-The run's verdict was SIGNOFF FAIL on lvs, slack and electrical. Slack and
-electrical failed only because their pending rows from route-2 no longer
-matched a failure, and LVS had no row. The rows were brought up to date
-afterwards; a second run was stopped for route-5 and gave no verdict.
+The first run's verdict was SIGNOFF FAIL on lvs, slack and electrical.
+Slack and electrical failed only because their pending rows from route-2 no
+longer matched a failure, and LVS had no row. With the rows brought up to
+date, a second run of the same layout (rebuilt by the repair stage after the
+route-5 trial, with the same 254 router violations) gave::
+
+   SIGNOFF OPEN elias_acs (not signed off): 27 passed; open: mutants, routing, drc, lvs; not applicable: frozen, rebuilt, faults
 
 Project scripts
 ---------------
@@ -156,6 +159,9 @@ Project scripts
    * - floorplan checks
      - PASS
      - PASS
+   * - model check on the hand-off views
+     - not run (route-1: largest difference 0.419 ns)
+     - PASS, largest difference 0.407 ns (``u_pair0`` scan setup)
 
 Mutants
 -------
