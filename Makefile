@@ -64,7 +64,7 @@ $(eval $(call stage,top-constraints,$(TOP_RESULTS)/1_2_yosys.v constraints/elias
 	cp constraints/elias_acs.sdc $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP) do-1_synth))
 $(eval $(call stage,top-floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) flow/elias_acs/macros.tcl flow/elias_acs/pdn.tcl $(VIEWS)/acs_pair.lef,$(STAMPS)/top-constraints.done,\
 	$(TOP) do-floorplan))
-$(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/elias_acs/pins.tcl flow/scripts/scan_stitch.tcl flow/elias_acs/global_place.tcl flow/elias_acs/psum_repeaters.tcl flow/scripts/report_place.tcl $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_fast.lib,$(STAMPS)/top-floorplan.done,\
+$(eval $(call stage,top-place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/elias_acs/pins.tcl flow/scripts/scan_stitch.tcl flow/elias_acs/global_place.tcl flow/elias_acs/crossing_nets.tcl flow/scripts/report_place.tcl $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_fast.lib,$(STAMPS)/top-floorplan.done,\
 	$(TOP) do-place do-3_6_place_repair_timing && \
 	$(TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
 

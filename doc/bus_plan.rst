@@ -121,17 +121,29 @@ Tracks
 The pins of a partition lie in the band between its two memories, about
 220 um tall, which holds about 40 TopMetal2 tracks between the supply
 stripes. 123 partial-sum bits cross ``u_pair0``, 82 cross ``u_pair1`` and
-41 cross ``u_pair2``, together with the clock and scan nets. Each crossing
-bit is therefore given a height of its own, spread evenly over the core
-(one bit every 9.7 um), and both repeaters are placed at that height. The
-pin reaches the height in the channel west of its partition, and from the
-first repeater the bit runs straight along one TopMetal2 track, because
-over a partition there is no vertical layer to change height on. The top
-closes TopMetal1 over every partition. The bits of the three partitions are interleaved,
-so every track over ``u_pair0`` carries one bit. The repeaters and the nets
-between them are excluded from timing repair, which would otherwise place
-its own buffers over the partitions and legalize them into different
-channels, so that one bit crosses a partition more than once.
+41 cross ``u_pair2``. The scan inputs and outputs of ``u_pair1`` to
+``u_pair3`` (12 nets), and ``scan_en``, ``scan_mode`` and ``core_rst_n``,
+which reach every partition, cross them too, as does the ``core_clk``
+trunk. Each crossing net is therefore given a TopMetal2 track of its own,
+spread evenly over the core (138 nets on 204 free tracks, about one every
+8.6 um). Tracks within 8 um of the partitions' clock pin are left to the
+trunk. Over a partition there is no vertical layer to change height on, so
+a net must reach its track in a channel and keep it across the partition.
+
+Every crossing net has a repeater at its track's height in each channel
+where it starts or ends: the channel west of its partition and the channel
+beside the top region, and for the three nets that reach every partition,
+the channel west of each. The repeaters are placed on the row whose pin
+lies nearest the track and are fixed there before legalization, so both
+ends of every crossing segment lie under the same track. The rows are
+3.78 um apart and the tracks at least 4.0 um, so no two repeaters of a
+channel share a row. The pins of each partition are assigned to tracks in
+the order of their heights, so the nets of one partition do not cross each
+other on their way along the channel. The bits of the three partitions are
+interleaved. The repeaters and the nets between them are excluded from
+timing repair, which would otherwise place its own buffers over the
+partitions and legalize them into different channels, so that one net
+crosses a partition more than once.
 
 Both the router's capacity reduction and the TopMetal2 pitch matter here.
 A routing cell holds one or two TopMetal2 tracks, so the layer is routed at

@@ -11,11 +11,14 @@ processor. The partition is described as well, because its views are
 delivered with the block and because the top's timing rests on its timing
 model.
 
-Measured figures in this document come from run route-1 at commit f0bd0d2
-where a table or sentence names route-1, and from run route-4 (the top of
-commit 3a8c00e with the partition of route-2) where it names route-4. The
-route-1 figures are to be refreshed from the final run. The design is not
-signed off (see Known limits).
+Measured figures in this document come from the run that their table or
+sentence names. Figures of the partition alone come from run route-2 (RTL of
+commit 64d1a10), whose partition is also the partition of every later top
+run so far. Figures of the top come from run route-4 (the top of commit
+3a8c00e with the partition of route-2) where they name route-4, and from run
+route-1 at commit f0bd0d2 where they name route-1. The route-1 figures are to
+be refreshed from the final run. The design is not signed off (see Known
+limits).
 
 Clocks and resets
 -----------------
@@ -92,27 +95,28 @@ output delay from the mean arrival of their clock.
    * - Chain
      - Clock
      - Where
-     - Flops in route-1
+     - Flops
    * - 0
      - ``cap_clk``
      - top, ingress write side
-     - 568
+     - 568 (route-1)
    * - 1, 2, 11 to 14
      - ``core_clk``
      - top
-     - 1921 in each of chains 1 and 2
+     - 1921 in each of chains 1 and 2 (route-1)
    * - 3 + 2k, 4 + 2k
      - ``core_clk``
      - chains 0 and 1 of ``u_pairk``
-     - 622 each
+     - 622 each (route-2)
 
 Chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Each partition's chains
 run from its ``scan_in[1:0]`` to its ``scan_out[1:0]`` on the west edge.
 Route-1 was built before chains 11 to 14 were added, with the top's core
 flops on chains 1 and 2 alone, so its longest chain took 1921 shift cycles
-(76.8 us). The lengths are to be refreshed from the final run. All chains of
-route-1 pass the project's scan shift simulation on the final netlists. The
-SRAMs' BIST ports are tied inactive inside their wrappers.
+(76.8 us). The top's lengths are to be refreshed from the final run. All
+chains of route-1 pass the project's scan shift simulation on the final
+netlists, and so do the partition's chains of route-2. The SRAMs' BIST ports
+are tied inactive inside their wrappers.
 
 Physical
 --------
@@ -136,8 +140,8 @@ grid must join them on TopMetal2. Below them the top has TopMetal1 stripes
 and Metal1 rails, and Metal5 stripes over its SRAMs.
 
 The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5%
-at the top, because their drops add. Sign-off measures 0.053% in
-``acs_pair`` and 0.135% in ``elias_acs`` (route-1).
+at the top, because their drops add. Sign-off measures 0.086% in
+``acs_pair`` (route-2) and 0.135% in ``elias_acs`` (route-1).
 
 Antennas
 ~~~~~~~~
@@ -147,11 +151,11 @@ can break the antenna rule at a gate that the other level cannot see. The
 flow therefore places an antenna diode (``sg13g2_antennanp``, the
 ``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of every
 input port at both levels, and at the top beside every gate that a partition
-drives. Route-1 has 89 such diodes at the partition's inputs, 87 at the top's
-inputs and 172 at gates driven by the partitions (the partial sums and scan
-outputs). The chip's own wires to the top's inputs therefore meet a diode
-inside the block. Outputs are driven by cells inside the block and have no
-gate behind the pin.
+drives. The partition of route-2 has 89 such diodes at its inputs, and the
+top of route-1 has 87 at its inputs and 172 at gates driven by the
+partitions (the partial sums and scan outputs). The chip's own wires to the
+top's inputs therefore meet a diode inside the block. Outputs are driven by
+cells inside the block and have no gate behind the pin.
 
 Density
 ~~~~~~~
@@ -272,7 +276,7 @@ The routed partition, timed alone with its own constraints and parasitics in
 is the time by which the budget could grow. The hold slack is the margin by
 which the outside path may be shorter than the minimum of 0.0 ns.
 
-.. list-table:: Achieved by ``acs_pair`` (route-1, ``func``)
+.. list-table:: Achieved by ``acs_pair`` (route-2, ``func``)
    :header-rows: 1
 
    * - Ports
@@ -281,35 +285,35 @@ which the outside path may be shorter than the minimum of 0.0 ns.
      - Hold slack, slow
      - Hold slack, fast
    * - ``cmd_in_*``
-     - 4.313 ns
-     - 8.313 ns
-     - 0.187 ns
-     - 0.029 ns
+     - 4.113 ns
+     - 8.113 ns
+     - 0.381 ns
+     - 0.124 ns
    * - ``err_in_*``
-     - 4.372 ns
-     - 8.372 ns
-     - 0.242 ns
-     - 0.041 ns
+     - 4.184 ns
+     - 8.184 ns
+     - 0.431 ns
+     - 0.133 ns
    * - ``cmd_out_*``, ``err_out_*``
-     - 1.184 ns
-     - 7.184 ns
-     - 0.726 ns
-     - 0.247 ns
+     - 1.332 ns
+     - 7.332 ns
+     - 0.598 ns
+     - 0.180 ns
    * - ``psum_*``
-     - 1.758 ns
-     - 8.758 ns
-     - 0.423 ns
-     - 0.150 ns
+     - 1.693 ns
+     - 8.693 ns
+     - 0.443 ns
+     - 0.152 ns
    * - ``scan_in*``, ``scan_out*``
-     - 3.968 ns
-     - 7.968 ns
-     - 0.601 ns
-     - 0.153 ns
+     - 4.101 ns
+     - 8.101 ns
+     - 0.570 ns
+     - 0.147 ns
 
 Hold slack is the same in ``shift``, and setup slack grows by 29.1 ns with
-the longer period. The chain outputs have the least setup slack because the
-station registers are placed in the west half of the partition and their
-outputs cross it to the east edge.
+the longer period. The chain outputs have the least setup slack because
+most of the station registers are placed in the west half of the partition
+and their outputs cross it to the east edge.
 
 Clock
 ~~~~~
@@ -321,7 +325,7 @@ the partition's own timing finds it with the sg13g2_buf_4 driver and late
 derate. Skew is the spread of arrival over all registers, and over the 126
 registers that the port groups start or end at.
 
-.. list-table:: ``core_clk`` of ``acs_pair`` (route-1)
+.. list-table:: ``core_clk`` of ``acs_pair`` (route-2)
    :header-rows: 1
 
    * - Corner
@@ -330,20 +334,20 @@ registers that the port groups start or end at.
      - Skew, all registers
      - Skew, port registers
    * - slow
-     - 1.633 / 1.866 ns
-     - 1.936 / 2.086 / 2.181 ns
-     - 0.245 ns
-     - 0.052 ns
+     - 1.339 / 1.545 ns
+     - 1.570 / 1.746 / 1.787 ns
+     - 0.217 ns
+     - 0.112 ns
    * - typ
-     - 1.057 / 1.198 ns
-     - 1.237 / 1.334 / 1.385 ns
-     - 0.148 ns
-     - 0.035 ns
+     - 0.862 / 0.999 ns
+     - 0.998 / 1.111 / 1.142 ns
+     - 0.144 ns
+     - 0.091 ns
    * - fast
-     - 0.735 / 0.847 ns
-     - 0.843 / 0.911 / 0.960 ns
-     - 0.118 ns
-     - 0.033 ns
+     - 0.590 / 0.690 ns
+     - 0.670 / 0.748 / 0.774 ns
+     - 0.105 ns
+     - 0.078 ns
 
 The top's tree balances the partitions' clock pins against this insertion
 delay.
@@ -410,13 +414,13 @@ left out of the abstract: with it, the global router also closes TopMetal2
 over the partition. The top closes TopMetal1 over each partition with an
 obstruction of its own (``flow/elias_acs/global_route.tcl``) and routes
 there on TopMetal2 alone, apart from its own stripes. A net that crosses a
-partition must therefore reach its final height in a channel. Each crossing
-partial-sum bit has a track of its own, with a repeater at that height in
-the channel west of its partition and one beside the top region. In route-4
-the scan connections that cross ``u_pair0`` have no assigned track, and
-eight bits have their two repeaters on different rows, which leaves shorts
-on TopMetal2 over ``u_pair0`` (run record Partial sums on straight
-TopMetal2 tracks).
+partition must therefore reach its final height in a channel. Every
+crossing net (the partial sums, the partitions' scan inputs and outputs,
+``scan_en``, ``scan_mode`` and ``core_rst_n``) has a track of its own, with
+a fixed repeater at that height in each channel where it starts or ends
+(``flow/elias_acs/crossing_nets.tcl``). The top's margins north and south
+of the partitions are closed to every horizontal layer, TopMetal2
+included.
 
 Timing model against flat timing
 --------------------------------
@@ -615,8 +619,8 @@ inputs, clock-to-output at the outputs and the insertion delay of the clock
 pin. It leaves out every path that starts and ends inside the partition,
 including the slot memory read paths, the reset synchronizer and the clock
 gating checks of the partition's root clock gates and synthesis clock
-gates. Those are timed by the partition's own sign-off (route-1: setup
-+0.524 ns, hold +0.029 ns). The model is written from the constraints of
+gates. Those are timed by the partition's own sign-off (route-2: setup
++0.565 ns, hold +0.081 ns). The model is written from the constraints of
 both modes together, without case analysis, so the same arcs serve ``func``
 and ``shift``.
 

@@ -1,2 +1,2 @@
 source flow/scripts/scan_stitch.tcl
-source flow/elias_acs/psum_repeaters.tcl
+source flow/elias_acs/crossing_nets.tcl

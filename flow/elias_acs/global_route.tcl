@@ -8,15 +8,16 @@ set_global_routing_layer_adjustment TopMetal2 0.0
 
 # The core is offset from the die's north and south edges by a margin that
 # no partition covers. A partial-sum bit at the partitions' edge was routed
-# there on Metal4 and Metal5 instead of TopMetal2 over the partitions, so the
-# margins east of the top region are closed to the horizontal layers below
-# TopMetal2. The vertical layers stay open, because a closed margin leaves
-# no capacity in the edge row of routing cells, which also covers the
-# partitions' outer tracks.
+# there on Metal4 and Metal5 instead of TopMetal2 over the partitions, and
+# another dropped to a TopMetal2 track in the margin on TopMetal1, so the
+# margins east of the top region are closed to every horizontal layer. The
+# vertical layers stay open, because a closed margin leaves no capacity in
+# the edge row of routing cells, which also covers the partitions' outer
+# tracks.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set region_east [expr [$core xMin] + [ord::microns_to_dbu $::env(TOP_REGION_WIDTH)]]
-foreach layer_name {Metal1 Metal3 Metal5} {
+foreach layer_name {Metal1 Metal3 Metal5 TopMetal2} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $region_east [$die yMin] [$die xMax] [$core yMin]
   odb::dbObstruction_create $block $layer $region_east [$core yMax] [$die xMax] [$die yMax]
@@ -35,12 +36,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The partial sums' repeaters and nets were held through placement and the
+# The crossing nets' repeaters and nets were held through placement and the
 # clock tree, as were the core_clk trunk and its delay stages. They are
 # released here, because antenna repair must be able to
 # add diodes and jumpers to them.
 foreach inst [$block getInsts] {
-  if { [string match psum_repeater_* [$inst getName]] || [string match clock_* [$inst getName]] } {
+  if { [string match cross_repeater_* [$inst getName]] || [string match clock_* [$inst getName]] } {
     $inst setDoNotTouch 0
     foreach pin [$inst getITerms] {
       if { [$pin getNet] ne "NULL" } {

@@ -14,6 +14,37 @@ report_worst_slack -min -digits 3
 
 # cells and places before the repair
 set block [ord::get_db_block]
+
+# The repeaters of nets that cross a partition, and the nets that join them
+# to each other and to the partitions' pins, keep their tracks. Repair may
+# not move, resize or buffer them, and a routing violation on them is left
+# to the router's repair instead of being routed again from scratch, which
+# had tangled the neighbouring tracks.
+set held [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match cross_repeater_* [$inst getName]] } {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set inner 1
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if { ![$master isBlock] && ![string match cross_repeater_* [[$other getInst] getName]] && ![string match sg13g2_antenna* [$master getName]] } {
+        set inner 0
+      }
+    }
+    if { $inner } {
+      $net setDoNotTouch 1
+      dict set held [$net getName] 1
+    }
+  }
+}
+utl::info FLW 955 "[dict size $held] nets between crossing repeaters and partition pins are held."
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -89,7 +120,7 @@ set report [open $::env(ECO_ROUTE_DRC) r]
 set violated 0
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
   set net [$block findNet $name]
-  if { $net ne "NULL" && ![dict exists $touched $name] } {
+  if { $net ne "NULL" && ![dict exists $touched $name] && ![dict exists $held $name] } {
     dict set touched $name $net
     incr violated
   }
