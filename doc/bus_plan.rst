@@ -153,15 +153,16 @@ to nothing and left the crossing overflowed.
 Measured
 --------
 
-The figures below are measured on the routed layout by the project's own
-bus report (``flow/scripts/report_buses.py``) and by the flat timing script
+The figures below are measured on the routed layout of route-6 (flow of
+commit eb7eb59, top after its repair stage, partition of route-2) by the
+project's own bus report (``flow/scripts/report_buses.py``, excerpt in
+``runs/route-6/bus_lengths.txt``) and by the flat timing script
 (``scripts/flat_timing.sh``).
 
 The table gives, for each bus of each instance, the routed length of its
-longest bit from the driving register or pin to the first register that
-takes it, the longest wire between repeaters, the repeaters on that bit, the
-registers that end the bus and the layers of that bit. Commit 2160f49,
-route-1; ``runs/route-1/elias_acs_buses.txt`` holds the report.
+longest bit from the register or pin that drives it to the one that
+takes it, the longest wire between repeaters, the repeaters on that bit
+and the cycles it takes.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +173,12 @@ route-1; ``runs/route-1/elias_acs_buses.txt`` holds the report.
      - ``u_pair2``
      - ``u_pair3``
    * - command, path / longest wire (um)
-     - 790 / 790
+     - 703 / 703
      - 41 / 41
      - 41 / 41
      - 41 / 41
    * - error, path / longest wire (um)
-     - 132 / 132
+     - 278 / 278
      - 41 / 41
      - 41 / 41
      - 41 / 41
@@ -187,44 +188,55 @@ route-1; ``runs/route-1/elias_acs_buses.txt`` holds the report.
      - 0, 1
      - 0, 1
    * - partial sum, path / longest wire (um)
-     - 294 / 205
-     - 2484 / 1745
-     - 3421 / 2793
-     - 4505 / 3649
+     - 294 / 184
+     - 2099 / 1085
+     - 3185 / 2002
+     - 4273 / 2924
    * - partial sum, repeaters on the longest bit and cycles
+     - 2, 1
      - 3, 1
-     - 3, 1
-     - 3, 1
-     - 3, 1
-   * - ``core_clk``, path (um) and buffers from the root
-     - 3118, 18
-     - 4620, 15
-     - 5484, 9
-     - 5438, 7
-   * - ``core_clk`` on TopMetal2 (um)
+     - 2, 1
+     - 2, 1
+   * - partial sum, TopMetal2 on the longest bit (um)
      - 0
-     - 2027
-     - 2980
-     - 2980
+     - 944
+     - 1911
+     - 2861
+   * - scan in, path / longest wire (um), repeaters
+     - 1149 / 1133, 1
+     - 3146 / 1567, 3
+     - 4145 / 1937, 3
+     - 5103 / 2877, 5
+   * - scan out, path / longest wire (um), repeaters
+     - 1163 / 1138, 2
+     - 3330 / 1662, 3
+     - 4273 / 1969, 3
+     - 5212 / 2887, 3
+   * - ``core_clk``, path (um) and buffers from the root
+     - 2141, 4
+     - 3126, 5
+     - 4114, 6
+     - 4137, 7
+   * - ``core_clk`` on TopMetal2 (um)
+     - 951
+     - 1879
+     - 2832
+     - 2832
 
 Every command and error hop, and every partial sum, is taken by exactly one
-register, so each bus takes one cycle as planned. The partial-sum valid bit
-also feeds logic ahead of its capture register. The three repeaters of the
-longest partial-sum bits are the two placed by the flow script and one that
-timing repair added beside the capture register. The longest partial-sum
-bit of ``u_pair3`` does not cross the partitions on TopMetal2: its height
-lies near the south edge, and the router took the 19 um margin between the
-partitions and the die edge on Metal5 instead. Most crossing bits run on
-TopMetal2 (``psum_repeater_3_3_psum_i_10_out``, for example, runs 2857 um
-on TopMetal2).
+register, so each bus takes one cycle as planned. The partial sums of
+``u_pair0`` do not cross a partition and have no fixed repeater; the two on
+its longest bit were added by timing repair.
+The partial-sum valid bit also feeds logic ahead of its capture register.
+Every crossing partial-sum bit of ``u_pair1`` to ``u_pair3`` runs on
+TopMetal2 over the partitions and the margins (``make check-layout``, 164
+bits), and the longest wire between repeaters is the TopMetal2 crossing of
+``u_pair3`` at 2924 um. The rest of each path is the climb along the
+channel from the partition's pin to the track, mostly on Metal4.
 
-The longest wire between repeaters is 3649 um, of Metal4 and Metal5 along
-the die edge. At the slow corner the flat timing of the whole block
-(``scripts/flat_timing.sh`` on the route-1 layout before the hold repair)
-leaves at least 2.1 ns of setup slack and 0.39 ns of hold slack on every
-path into or out of a partition; the tightest of them are scan paths timed
-in ``func``. The partial sums are therefore well inside the share of
-beta = 0.25 of the period that the method allows.
+At the slow corner the flat timing of the whole block leaves at least
+5.9 ns of setup slack on every functional bus, far inside the share of
+beta = 0.25 of the period that the method allows for one wire.
 
 The scan buses (two inputs and two outputs for each partition) run at
 25 MHz in ``shift`` and take one shift cycle a flop. The chains pass the
@@ -233,11 +245,9 @@ project's scan shift simulation on the final netlists of both levels.
 Bus slack
 ~~~~~~~~~
 
-Flat timing of route-4 (both netlists on sign-off's parasitics, the
-partition of route-2 and the top after its repair stage) gives the worst
-setup at the slow corner and the worst hold at the fast corner of each bus,
-scan kept apart. ``runs/route-4/buses.txt`` holds the report. The lengths
-above are from route-1 and were not measured again.
+Flat timing of route-6 (both netlists on sign-off's parasitics) gives the
+worst setup at the slow corner and the worst hold at the fast corner of
+each bus, scan kept apart. ``runs/route-6/buses.txt`` holds the report.
 
 .. list-table::
    :header-rows: 1
@@ -250,103 +260,102 @@ above are from route-1 and were not measured again.
      - Hold, ``shift`` (ns)
    * - ``u_pair0``
      - command
-     - 7.299
-     - 0.260
-     - 36.399
-     - 0.260
+     - 7.157
+     - 0.297
+     - 36.257
+     - 0.297
    * - ``u_pair0``
      - error
-     - 7.870
-     - 0.137
-     - 36.970
-     - 0.137
+     - 7.730
+     - 0.157
+     - 36.831
+     - 0.157
    * - ``u_pair0``
      - psum
-     - 6.292
-     - 0.644
-     - 35.392
-     - 0.644
+     - 6.419
+     - 0.638
+     - 35.519
+     - 0.638
    * - ``u_pair0``
      - scan
-     - 2.799
-     - 0.414
-     - 31.899
-     - 0.414
+     - 2.982
+     - 0.488
+     - 32.082
+     - 0.488
    * - ``u_pair1``
      - command
-     - 6.197
-     - 0.323
-     - 35.297
-     - 0.323
-   * - ``u_pair1``
-     - error
-     - 6.932
-     - 0.352
-     - 36.032
-     - 0.352
-   * - ``u_pair1``
-     - psum
-     - 6.588
-     - 0.551
-     - 35.688
-     - 0.551
-   * - ``u_pair1``
-     - scan
-     - 2.382
-     - 0.204
-     - 31.483
-     - 0.204
-   * - ``u_pair2``
-     - command
-     - 6.197
-     - 0.310
-     - 35.297
-     - 0.310
-   * - ``u_pair2``
-     - error
-     - 6.931
+     - 6.170
      - 0.339
-     - 36.031
+     - 35.270
      - 0.339
+   * - ``u_pair1``
+     - error
+     - 6.905
+     - 0.368
+     - 36.005
+     - 0.368
+   * - ``u_pair1``
+     - psum
+     - 6.853
+     - 0.464
+     - 35.953
+     - 0.464
+   * - ``u_pair1``
+     - scan
+     - 2.907
+     - 0.391
+     - 32.008
+     - 0.391
+   * - ``u_pair2``
+     - command
+     - 6.173
+     - 0.334
+     - 35.273
+     - 0.334
+   * - ``u_pair2``
+     - error
+     - 6.907
+     - 0.363
+     - 36.007
+     - 0.363
    * - ``u_pair2``
      - psum
-     - 6.279
-     - 0.652
-     - 35.379
-     - 0.652
+     - 6.514
+     - 0.524
+     - 35.614
+     - 0.524
    * - ``u_pair2``
      - scan
-     - 2.320
-     - 0.227
-     - 31.420
-     - 0.227
+     - 2.508
+     - 0.424
+     - 31.608
+     - 0.424
    * - ``u_pair3``
      - command
-     - 6.105
-     - 0.369
-     - 35.205
-     - 0.369
+     - 6.091
+     - 0.371
+     - 35.191
+     - 0.371
    * - ``u_pair3``
      - error
-     - 6.839
-     - 0.398
-     - 35.939
-     - 0.398
+     - 6.838
+     - 0.399
+     - 35.938
+     - 0.399
    * - ``u_pair3``
      - psum
-     - 5.774
-     - 0.719
-     - 34.874
-     - 0.719
+     - 5.966
+     - 0.596
+     - 35.066
+     - 0.596
    * - ``u_pair3``
      - scan
-     - 1.978
-     - 0.376
-     - 31.078
-     - 0.376
+     - 2.343
+     - 0.486
+     - 31.443
+     - 0.486
 
 Every bus closes. The tightest functional hold is the error bus into
-``u_pair0`` at +0.137 ns (+0.150 ns on route-2). The tightest setup outside
-scan is the partial sum of ``u_pair3`` at +5.774 ns, 0.44 ns less than on
-route-2. Its first repeater now stands at the track's height, so the
-partition's own output buffer drives the wire along the channel to it.
+``u_pair0`` at +0.157 ns (+0.137 ns on route-4). The tightest setup
+outside scan is the partial sum of ``u_pair3`` at +5.966 ns (+5.774 ns on
+route-4).

@@ -128,10 +128,11 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - The longest partial-sum bit of ``u_pair3`` ran 3649 um on Metal4 and
        Metal5 in the margin below the partitions, not on TopMetal2.
      - moderate
-     - Bits keep 20 um from the core's edges and the margins are closed to
-       the horizontal layers below TopMetal2.
+     - Every crossing net has its own TopMetal2 track at least 20 um from
+       the core's edges, with fixed repeaters at that height in the
+       channels, and the margins are closed to every horizontal layer.
      - partial-sum layer check in ``make check-layout``, seen to fail on
-       route-1
+       route-1 and route-4, passes on route-6 (164 bits)
    * - R3-3
      - Flat timing showed scan paths as the worst into and out of each
        partition, so the functional buses' slack was not shown.

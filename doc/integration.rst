@@ -14,10 +14,9 @@ model.
 Measured figures in this document come from the run that their table or
 sentence names. Figures of the partition alone come from run route-2 (RTL of
 commit 64d1a10), whose partition is also the partition of every later top
-run so far. Figures of the top come from run route-4 (the top of commit
-3a8c00e with the partition of route-2) where they name route-4, and from run
-route-1 at commit f0bd0d2 where they name route-1. The route-1 figures are to
-be refreshed from the final run. The design is not signed off (see Known
+run. Figures of the top come from run route-6 (the top of commit eb7eb59
+with the partition of route-2), which the release run rebuilt from a clean
+checkout with identical results. The design is not signed off (see Known
 limits).
 
 Clocks and resets
@@ -99,11 +98,11 @@ output delay from the mean arrival of their clock.
    * - 0
      - ``cap_clk``
      - top, ingress write side
-     - 568 (route-1)
+     - 568 (route-6)
    * - 1, 2, 11 to 14
      - ``core_clk``
      - top
-     - 1921 in each of chains 1 and 2 (route-1)
+     - 641 in chains 1, 2, 11, 12 and 13, 637 in chain 14 (route-6)
    * - 3 + 2k, 4 + 2k
      - ``core_clk``
      - chains 0 and 1 of ``u_pairk``
@@ -111,11 +110,9 @@ output delay from the mean arrival of their clock.
 
 Chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Each partition's chains
 run from its ``scan_in[1:0]`` to its ``scan_out[1:0]`` on the west edge.
-Route-1 was built before chains 11 to 14 were added, with the top's core
-flops on chains 1 and 2 alone, so its longest chain took 1921 shift cycles
-(76.8 us). The top's lengths are to be refreshed from the final run. All
-chains of route-1 pass the project's scan shift simulation on the final
-netlists, and so do the partition's chains of route-2. The SRAMs' BIST ports
+The longest chain takes 641 shift cycles (25.6 us at 25 MHz). Every chain
+of route-6 passes the project's scan shift simulation on the final
+netlists of both levels. The SRAMs' BIST ports
 are tied inactive inside their wrappers.
 
 Physical
@@ -141,7 +138,7 @@ and Metal1 rails, and Metal5 stripes over its SRAMs.
 
 The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5%
 at the top, because their drops add. Sign-off measures 0.086% in
-``acs_pair`` (route-2) and 0.135% in ``elias_acs`` (route-1).
+``acs_pair`` (route-2) and 0.058% in ``elias_acs`` (route-6).
 
 Antennas
 ~~~~~~~~
@@ -152,7 +149,7 @@ flow therefore places an antenna diode (``sg13g2_antennanp``, the
 ``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of every
 input port at both levels, and at the top beside every gate that a partition
 drives. The partition of route-2 has 89 such diodes at its inputs, and the
-top of route-1 has 87 at its inputs and 172 at gates driven by the
+top of route-6 has 91 at its inputs and 172 at gates driven by the
 partitions (the partial sums and scan outputs). The chip's own wires to the
 top's inputs therefore meet a diode inside the block. Outputs are driven by
 cells inside the block and have no gate behind the pin.
@@ -400,9 +397,9 @@ the full height of the partition: 12 for VSS from x = 22.58 um and 12 for
 VDD from x = 60.38 um, each every 75.6 um. The top's TopMetal2 stripes cross
 them, and the top's grid joins every crossing of the same net with a
 TopVia2 array (``flow/elias_acs/pdn.tcl``, grid ``partition_grid``). That
-gives 192 connection points per net in each partition (12 stripes by 16). In
-route-1 the top also placed TopMetal1 stripes of its own between the
-partition's stripes over ``u_pair0``, ``u_pair1`` and ``u_pair3``, which
+gives 192 connection points per net in each partition (12 stripes by 16). The
+top also places TopMetal1 stripes of its own between the partition's
+stripes over ``u_pair0``, ``u_pair1`` and ``u_pair3`` (route-6), which
 connect only to TopMetal2.
 
 Routing over the partition
@@ -439,7 +436,7 @@ The table gives setup at the slow corner and hold at the fast corner in
 ``func``. A positive difference means the model is optimistic. In ``shift``
 the paths and differences are the same, and setup slack is 29.1 ns larger.
 
-.. list-table:: Model against flat timing (route-4, ``func``, ns)
+.. list-table:: Model against flat timing (release run, route-6 layout, ``func``, ns)
    :header-rows: 1
 
    * - Instance
@@ -452,167 +449,170 @@ the paths and differences are the same, and setup slack is 29.1 ns larger.
      - Diff.
    * - ``u_pair0``
      - ``cmd_in``
-     - 7.644
-     - 7.299
-     - 0.345
-     - 0.290
-     - 0.260
-     - 0.030
+     - 7.515
+     - 7.157
+     - 0.358
+     - 0.326
+     - 0.297
+     - 0.029
    * - ``u_pair0``
      - ``err_in``
-     - 8.024
-     - 7.870
-     - 0.154
-     - 0.179
-     - 0.137
-     - 0.042
+     - 7.915
+     - 7.730
+     - 0.185
+     - 0.194
+     - 0.157
+     - 0.037
    * - ``u_pair0``
      - ``psum``
-     - 6.366
-     - 6.292
-     - 0.074
-     - 0.623
-     - 0.644
-     - -0.021
-   * - ``u_pair0``
-     - chain out
-     - 6.368
-     - 6.197
-     - 0.171
-     - 0.322
-     - 0.323
-     - -0.001
-   * - ``u_pair0``
-     - scan
-     - 3.206
-     - 2.799
-     - 0.407
-     - 0.308
-     - 0.414
-     - -0.106
-   * - ``u_pair1``
-     - ``cmd_in``
-     - 6.368
-     - 6.197
-     - 0.171
-     - 0.322
-     - 0.323
-     - -0.001
-   * - ``u_pair1``
-     - ``err_in``
-     - 7.114
-     - 6.932
-     - 0.182
-     - 0.375
-     - 0.352
-     - 0.023
-   * - ``u_pair1``
-     - ``psum``
-     - 6.651
-     - 6.588
+     - 6.482
+     - 6.419
      - 0.063
-     - 0.535
-     - 0.551
-     - -0.016
+     - 0.621
+     - 0.638
+     - -0.017
+   * - ``u_pair0``
+     - chain out
+     - 6.340
+     - 6.170
+     - 0.170
+     - 0.337
+     - 0.339
+     - -0.002
+   * - ``u_pair0``
+     - scan
+     - 3.294
+     - 2.982
+     - 0.312
+     - 0.405
+     - 0.488
+     - -0.083
+   * - ``u_pair1``
+     - ``cmd_in``
+     - 6.340
+     - 6.170
+     - 0.170
+     - 0.337
+     - 0.339
+     - -0.002
+   * - ``u_pair1``
+     - ``err_in``
+     - 7.086
+     - 6.905
+     - 0.181
+     - 0.390
+     - 0.368
+     - 0.022
+   * - ``u_pair1``
+     - ``psum``
+     - 6.905
+     - 6.853
+     - 0.052
+     - 0.451
+     - 0.464
+     - -0.013
    * - ``u_pair1``
      - chain out
-     - 6.365
-     - 6.197
-     - 0.168
-     - 0.313
-     - 0.310
-     - 0.003
+     - 6.332
+     - 6.173
+     - 0.159
+     - 0.338
+     - 0.334
+     - 0.004
    * - ``u_pair1``
      - scan
-     - 2.160
-     - 2.382
-     - -0.222
-     - 0.117
-     - 0.204
-     - -0.087
+     - 2.765
+     - 2.907
+     - -0.142
+     - 0.364
+     - 0.391
+     - -0.027
    * - ``u_pair2``
      - ``cmd_in``
-     - 6.365
-     - 6.197
-     - 0.168
-     - 0.313
-     - 0.310
-     - 0.003
+     - 6.332
+     - 6.173
+     - 0.159
+     - 0.338
+     - 0.334
+     - 0.004
    * - ``u_pair2``
      - ``err_in``
-     - 7.111
-     - 6.931
-     - 0.180
-     - 0.366
-     - 0.339
-     - 0.027
+     - 7.078
+     - 6.907
+     - 0.171
+     - 0.392
+     - 0.363
+     - 0.029
    * - ``u_pair2``
      - ``psum``
-     - 6.334
-     - 6.279
-     - 0.055
-     - 0.636
-     - 0.652
-     - -0.016
+     - 6.567
+     - 6.514
+     - 0.053
+     - 0.510
+     - 0.524
+     - -0.014
    * - ``u_pair2``
      - chain out
-     - 6.293
-     - 6.105
-     - 0.188
-     - 0.358
-     - 0.369
+     - 6.281
+     - 6.091
+     - 0.190
+     - 0.360
+     - 0.371
      - -0.011
    * - ``u_pair2``
      - scan
-     - 2.087
-     - 2.320
-     - -0.233
-     - 0.101
-     - 0.227
-     - -0.126
+     - 2.365
+     - 2.508
+     - -0.143
+     - 0.397
+     - 0.424
+     - -0.027
    * - ``u_pair3``
      - ``cmd_in``
-     - 6.293
-     - 6.105
-     - 0.188
-     - 0.358
-     - 0.369
+     - 6.281
+     - 6.091
+     - 0.190
+     - 0.360
+     - 0.371
      - -0.011
    * - ``u_pair3``
      - ``err_in``
-     - 7.038
-     - 6.839
-     - 0.199
-     - 0.412
-     - 0.398
+     - 7.035
+     - 6.838
+     - 0.197
+     - 0.413
+     - 0.399
      - 0.014
    * - ``u_pair3``
      - ``psum``
-     - 5.800
-     - 5.774
+     - 5.992
+     - 5.966
      - 0.026
-     - 0.718
-     - 0.719
-     - -0.001
+     - 0.594
+     - 0.596
+     - -0.002
    * - ``u_pair3``
      - scan
-     - 1.713
-     - 1.978
-     - -0.265
-     - 0.221
-     - 0.376
-     - -0.155
+     - 2.171
+     - 2.343
+     - -0.172
+     - 0.444
+     - 0.486
+     - -0.042
 
 The chain outputs of ``u_pair3`` drive nothing and have no row. The
-largest difference is 0.407 ns, setup of the scan inputs of ``u_pair0``,
-and the command inputs of ``u_pair0`` follow with 0.345 ns (0.419 ns in
-route-1). The model is optimistic on the inputs and the chain outputs and
-within 0.08 ns on the partial sums. The largest differences are at
-``u_pair0``, whose command and error nets are the longest (790 um and
-132 um) and reach the pins with the slowest edges. The model's input arcs
-are single values, taken with an ideal edge at the pin, and cannot follow
-the input slew. Every group still has positive flat slack. Flat timing
-remains the sign-off for paths across the hierarchy.
+largest difference is 0.358 ns, setup of the command inputs of
+``u_pair0``, followed by its scan inputs with 0.312 ns. The model is
+optimistic in setup on the command, error and chain paths (0.16 to
+0.36 ns) and within 0.07 ns on the partial sums. On the scan inputs of
+``u_pair1`` to ``u_pair3``, which now arrive through the crossing
+repeaters, it is pessimistic by up to 0.172 ns. In hold the differences lie
+between -0.083 ns and +0.037 ns. The largest differences are at
+``u_pair0``, whose command nets are the longest (703 um) and reach the pins
+with the slowest edges. The model's input arcs are single values, taken
+with an ideal edge at the pin, and cannot follow the input slew. Every
+group still has positive flat slack. Flat timing remains the sign-off for
+paths across the hierarchy.
 
 The model contains only the timing seen at the pins: setup and hold at the
 inputs, clock-to-output at the outputs and the insertion delay of the clock
@@ -631,14 +631,13 @@ Known limits
    :header-rows: 1
 
    * - Limit
-     - Figure (route-4)
-   * - The top is not signed off. Sign-off of ``elias_acs`` fails on
-       routing, DRC and LVS and misses the mutant bar, and ``acs_pair``
-       gives SIGNOFF PASS.
-     - 23 shorts and 21 spacing errors on TopMetal2 over ``u_pair0``; 24 of
-       30 mutants caught against a bar of 26
+     - Figure (route-6)
+   * - The top is not signed off. Sign-off of ``elias_acs`` gives SIGNOFF
+       OPEN, with only the mutant bar missed, and ``acs_pair`` gives
+       SIGNOFF PASS. The top fails its release bars on the same item.
+     - 24 of 30 mutants caught against a bar of 26
    * - The top's cell count is about twice its estimate of 15,000.
-     - 30,696 after synthesis, 32,764 placed
+     - 30,696 after synthesis, 32,921 placed
    * - Density was not checked and no metal fill is inserted.
      - left to the chip
    * - The top was implemented and signed off with partition views that carry
@@ -647,4 +646,4 @@ Known limits
      - arcs differ by up to 0.34 ns at slow (``scan_en`` setup) and 0.13 ns
        at fast, and flat timing closes with the per-corner parasitics
    * - The timing model is optimistic at the partition's inputs.
-     - up to 0.407 ns in setup and 0.042 ns in hold (``func``)
+     - up to 0.358 ns in setup and 0.037 ns in hold (``func``)

@@ -592,7 +592,12 @@ partition pins are on the west and east edges, the outputs to the east at
 the same heights as their inputs to the west. The partition routes on Metal1
 to Metal5 and TopMetal1 and leaves TopMetal2 to the top. The top closes
 TopMetal1 over each partition itself, because the partition's abstract
-leaves the layer open between the supply stripes.
+leaves the layer open between the supply stripes. Every net that crosses a
+partition (the partial sums of ``u_pair1`` to ``u_pair3``, their scan
+inputs and outputs, ``scan_en``, ``scan_mode`` and ``core_rst_n``) has a
+TopMetal2 track of its own, reached in a channel, with a fixed repeater at
+that height in each channel where the net starts or ends. The bus plan
+gives the tracks.
 
 Utilization is the standard-cell area over the core area left free by the
 macros and their halos, 52% at placement. It is measured by the project's

@@ -143,3 +143,42 @@ table.
      - 32,764
      - 652,025
      - Partial sums on straight TopMetal2 tracks (route-4)
+   * - route-6
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage, SIGNOFF OPEN (mutants) once the stale pending rows were removed
+     - 0
+     - 0
+     - +1.526
+     - +0.054
+     - 0
+     - 0
+     - 32,921
+     - 652,025
+     - Every crossing net on a track of its own (route-6)
+   * - release-1.0
+     - ``acs_pair``
+     - 64d1a10
+     - GDS from a clean checkout, SIGNOFF PASS, release bars pass
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - Release 1.0 run
+   * - release-1.0
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage from a clean checkout, SIGNOFF OPEN (mutants), release bars fail on mutants
+     - 0
+     - 0
+     - +1.526
+     - +0.054
+     - 0
+     - 0
+     - 32,921
+     - 652,025
+     - Release 1.0 run

@@ -11,43 +11,44 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition `acs_pair` gives SIGNOFF PASS and passes the release bars. The top
-gives SIGNOFF OPEN on route-4. Its timing, electrical rules, IR drop and
-idle power now pass, and flat timing closes across both levels, but 23
-shorts and 21 spacing errors remain on TopMetal2 over `u_pair0` among
-partial-sum bits and scan connections (routing, DRC and LVS), and the
-mutant bar is missed (24 of 30 against 26).
+The design is **not signed off**. Both levels are routed to GDS, and the
+release run rebuilt both from a clean checkout. The partition `acs_pair`
+gives SIGNOFF PASS and passes the release bars. The top `elias_acs` gives
+SIGNOFF OPEN: every check passes except the mutant bar (24 of 30 caught
+against 26), which three attempts have missed, so the top fails its release
+bars on that item alone. Routing, DRC and LVS of the top are clean, flat
+timing closes across both levels, and idle power, loop latency, scan shift
+and the layout checks pass.
 
 ## Targets and results
 
-Figures are from run route-2 for `acs_pair` (runs/route-2.rst, flow of
-commit 99ab738) and run route-4 for `elias_acs` (runs/route-4.rst, flow of
-commit 39760ad with the partial-sum placement of the commit that records
-it), both with the RTL of commit 64d1a10. Sign-off excerpts are in
-runs/route-2/ and runs/route-4/.
+Figures are from run route-6 (runs/route-6.rst): the top of commit eb7eb59
+with the partition of route-2 (runs/route-2.rst), both with the RTL of
+commit 64d1a10. The release run (runs/release-1.0.rst) rebuilt them from a
+clean checkout with identical netlists and layouts. Sign-off excerpts are
+in runs/route-2/, runs/route-6/ and runs/release-1.0/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` passes | runs/route-2/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | OPEN: routing, drc, lvs and mutants open; 27 checks pass | runs/route-4/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.335 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.044 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.044 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/route-4/flat_timing.txt |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` passes | runs/release-1.0/acs_pair_signoff.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | OPEN: mutants open, 30 checks pass; `--release` fails on mutants | runs/release-1.0/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.526 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.054 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.054 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/route-6/buses.txt |
 | loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh` |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.5% (1.10 of 17.06 mW), final layouts | `scripts/idle_power.sh`, runs/route-4/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.069% | signoff |
-| DRC, LVS | clean | `acs_pair` clean; `elias_acs` DRC 11 (TM2.b), LVS two shorts among partial-sum nets | signoff |
-| die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,628 um2, both within the goals | signoff goals |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.5% (1.13 of 17.22 mW), final layouts | `scripts/idle_power.sh` |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.058% | signoff |
+| DRC, LVS, routing | clean | clean at both levels | signoff |
+| die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
 | partition utilization | 52% | 55.2% routed (cells over the core left free by the memories and halos) | layout check |
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,764 placed (specification, RTL, gives the causes) | signoff |
-| scan chains | every chain shifts | 2 partition and 15 top chains pass; top core chains 641 flops or fewer | `scripts/scan_shift.sh` |
-| partial sums on TopMetal2 | over the partitions | 160 of 164 bits; 4 of `u_pair1` leave it for up to 15.6 um in the margin at the channel's end | `make check-layout` |
+| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,921 placed (specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass; longest 641 flops | `scripts/scan_shift.sh` |
+| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/route-6/check_layout.txt |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
@@ -56,34 +57,57 @@ Closed: specification, interface, integration notes, bus plan and review
 table (doc/); the bit-exact reference model and stimulus generator; the RTL
 of both levels at full size, with a root clock gate for every top unit; the
 top's bench and the partition's own port-level bench, which is its main
-bench; the flow of both levels to GDS with a scripted core_clk trunk; the
-partition's sign-off and release bars; the project's own scripts for scan
-shift, loop latency (RTL and netlists), idle power, flat timing with bus
-slack by bus, the model check, the floorplan, layout and partial-sum layer
-checks; hand-off views (`make handoff`); CI (11 steps in 7:30 on a clean clone of 5850a80 with the machine otherwise idle, 15:12 under load).
+bench; the flow of both levels to GDS with a scripted core_clk trunk and a
+TopMetal2 track with fixed repeaters for every net that crosses a
+partition; routing, DRC and LVS of both levels; the partition's sign-off
+and release bars; the project's own scripts for scan shift, loop latency
+(RTL and netlists), idle power, flat timing with bus slack by bus, the
+model check, the floorplan, layout and partial-sum layer checks; hand-off
+views (`make handoff`); CI (11 steps in 7:30 on a clean clone of 5850a80
+with the machine otherwise idle, 15:12 under load).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
 
 Open, each listed in signoff/pending:
 
-- The top's routing, DRC and LVS: 23 shorts and 21 spacing errors on
-  TopMetal2 over `u_pair0` (TM2.b 11 times, two LVS shorts). Eight of the
-  123 crossing partial-sum bits have their two repeaters on different rows
-  after legalization, so they change track over a partition, where
-  TopMetal2 is the only layer. The top now closes TopMetal1 over the
-  partitions, so none of its wires run there (route-2: 16.5 mm).
-- Four partial-sum bits of `u_pair1` leave TopMetal2 for up to 15.6 um in
-  the margin at the end of the channel west of it.
 - Mutants of the top: 24 of 30 (bar 26), missed after three attempts. The
   six survivors leave every top output unchanged in every cycle of all
   twelve runs, and the tool's proof stops at its CPU limit on each, so no
   test reaches them; the top fails the release bar on this item.
-- The partition's views are written with the flow's nominal parasitics at
-  every corner; the hand-off views use sign-off's per-corner extraction.
+
+Other known limits:
+
+- The partition's views used by the flow are written with the flow's
+  nominal parasitics at every corner; the hand-off views use sign-off's
+  per-corner extraction.
 - DRC density was not checked by signoff (its note); no fill for metal
   density is inserted beyond the flow's own.
-- `make signoff` has not yet been run from a clean checkout on this flow.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from the release run on
+commit f81932c (runs/release-1.0.rst): a clean checkout of eb7eb59 built
+both levels with `make route views`, and `make signoff`, `signoff run
+--release` at both levels, `make handoff` and the model check then ran on
+that build at f81932c, which changes no input of a build stage. The
+netlists and layouts equal those of route-6.
+
+- `acs_pair`: SIGNOFF PASS, and `--release` passes. Signed off.
+- `elias_acs`: SIGNOFF OPEN, and `--release` fails on the mutant bar alone.
+  Not signed off.
+- signoff/pending holds one item, `elias_acs:mutants`: 24 of 30 caught
+  against a bar of 26, missed after three attempts, because the six
+  survivors change no top output in any cycle of the bench's runs and the
+  tool's proof stops at its CPU limit on each.
+- The project's scripts all pass on the release build: layout and
+  partial-sum layer checks, flat timing, scan shift of both levels, loop
+  latency (13 cycles, RTL and netlists), idle power, the four-state check
+  and the model check. `make signoff` exits with a failure because the top
+  is not SIGNOFF PASS.
+- Not run: DRC density (signoff leaves it out, and no fill for density is
+  inserted), and the kit's extra DRC rules, which signoff skips at a
+  release of this size.
 
 ## Hand-off views
 
@@ -100,7 +124,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-Built from route-2's partition and route-4's top (see runs/route-4.rst).
+Built by the release run from a clean checkout: route-2's partition and route-6's top (runs/release-1.0.rst).
 
 ## Tools
 
