@@ -86,16 +86,17 @@ Other known limits:
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from the release run on
+Release 1.0 is tagged `v1.0`, on the commit that adds this note. Its
+figures come from the release run on
 commit f81932c (runs/release-1.0.rst): a clean checkout of eb7eb59 built
 both levels with `make route views`, and `make signoff`, `signoff run
 --release` at both levels, `make handoff` and the model check then ran on
 that build at f81932c, which changes no input of a build stage. The
 netlists and layouts equal those of route-6.
 
-- `acs_pair`: SIGNOFF PASS, and `--release` passes. Signed off.
+- `acs_pair`: SIGNOFF PASS, and `--release` passes.
 - `elias_acs`: SIGNOFF OPEN, and `--release` fails on the mutant bar alone.
-  Not signed off.
+  The design is therefore not signed off.
 - signoff/pending holds one item, `elias_acs:mutants`: 24 of 30 caught
   against a bar of 26, missed after three attempts, because the six
   survivors change no top output in any cycle of the bench's runs and the
