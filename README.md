@@ -63,8 +63,8 @@ partition; routing, DRC and LVS of both levels; the partition's sign-off
 and release bars; the project's own scripts for scan shift, loop latency
 (RTL and netlists), idle power, flat timing with bus slack by bus, the
 model check, the floorplan, layout and partial-sum layer checks; hand-off
-views (`make handoff`); CI (11 steps in 7:30 on a clean clone of 5850a80
-with the machine otherwise idle, 15:12 under load).
+views (`make handoff`); CI (11 steps in 9:57 on a clean clone of ab447b3 with an empty HOME;
+7:30 for 5850a80 on an idle machine).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
@@ -86,8 +86,7 @@ Other known limits:
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, on the commit that adds this note. Its
-figures come from the release run on
+Release 1.0 is tagged `v1.0`. Its figures come from the release run on
 commit f81932c (runs/release-1.0.rst): a clean checkout of eb7eb59 built
 both levels with `make route views`, and `make signoff`, `signoff run
 --release` at both levels, `make handoff` and the model check then ran on
