@@ -52,10 +52,20 @@ $(eval $(call stage,pair-route,$(PAIR_RESULTS)/4_cts.odb $(PAIR_LATE) flow/scrip
 	$(PAIR) NUM_CORES=$(ROUTE_CORES) do-route))
 $(eval $(call stage,pair-final,$(PAIR_RESULTS)/5_route.odb $(PAIR_LATE),$(STAMPS)/pair-route.done,\
 	$(PAIR) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
-$(eval $(call stage,pair-views,$(PAIR_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_final.spef constraints/acs_pair.sdc constraints/acs_pair_interface.sdc flow/scripts/write_views.tcl,$(STAMPS)/pair-final.done,\
-	mkdir -p $(VIEWS) && for corner in slow fast typ; do \
-	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
-	VIEW_SOURCE=6_final VIEWS_DIR=$(VIEWS) > /dev/null || exit 1; done))
+# The partition's views are written one corner a session from sign-off's own
+# extraction of each corner, under the boundary that the top presents, and
+# the same files serve the top's flow, its sign-off and the hand-off.
+CORNER_RC = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+PAIR_EXTRACTION = build/signoff-pair-views
+$(eval $(call stage,pair-views,$(PAIR_RESULTS)/6_final.odb signoff/acs_pair.toml constraints/acs_pair.sdc constraints/acs_pair_interface.sdc flow/scripts/write_views.tcl flow/acs_pair/boundary.tcl flow/scripts/pin_antenna.py scripts/check_abstract.sh,$(STAMPS)/pair-final.done,\
+	signoff run signoff/acs_pair.toml --only parasitics --out $(PAIR_EXTRACTION) -j $(ROUTE_CORES) && \
+	mkdir -p $(VIEWS) && for corner in $(CORNER_RC); do \
+	$(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$${corner%:*} CORNERS=$$$${corner%:*} \
+	VIEW_SOURCE=6_final VIEWS_DIR=$(VIEWS) VIEW_SPEF=$(PAIR_EXTRACTION)/parasitics/$$$${corner#*:}.spef \
+	VIEW_BOUNDARY=flow/acs_pair/boundary.tcl > /dev/null || exit 1; done && \
+	$(PAIR) run RUN_SCRIPT=flow/scripts/pin_antenna.py RUN_LOG_NAME_STEM=views_antenna \
+	ANTENNA_ODB=$(PAIR_RESULTS)/6_final.odb ABSTRACT_LEF=$(VIEWS)/acs_pair.lef ANTENNA_LEF=$(VIEWS)/acs_pair.lef > /dev/null && \
+	scripts/check_abstract.sh $(VIEWS)/acs_pair.lef))
 
 # top
 $(eval $(call stage,top-synth,$(RTL) $(TOP_SETTINGS) flow/scripts/synth.tcl,,\
@@ -124,8 +134,8 @@ signoff: route views
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff-work
 # The flow extracts one set of parasitics, so the netlists and the parasitics
-# of each corner are sign-off's own export and extraction of each layout.
-HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+# of each corner are sign-off's own export and extraction of each layout. The
+# partition's views are those of the views stage, with which the top was built.
 HANDOFF_VIEWS = VIEW_SOURCE=6_final VIEWS_DIR=$(HANDOFF) LOG_DIR=$(abspath $(HANDOFF_WORK))/logs
 HANDOFF_FILES = acs_pair.gds elias_acs.gds acs_pair.lef elias_acs.lef acs_pair.v elias_acs.v \
   $(foreach level,acs_pair elias_acs,\
@@ -135,33 +145,32 @@ handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-eco.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	cp $(PAIR_RESULTS)/6_final.gds $(HANDOFF)/acs_pair.gds
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
-	signoff run signoff/acs_pair.toml --only parasitics --out $(HANDOFF_WORK)/acs_pair -j $(NUM_CORES)
+	cp $(VIEWS)/acs_pair.lef $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_typ.lib $(VIEWS)/acs_pair_fast.lib $(HANDOFF)/
+	cp $(PAIR_EXTRACTION)/layout/final.v $(HANDOFF)/acs_pair.v
+	for corner in $(CORNER_RC); do \
+	  cp $(PAIR_EXTRACTION)/parasitics/$${corner#*:}.spef $(HANDOFF)/acs_pair_$${corner%:*}.spef || exit 1; \
+	done
 	signoff run signoff/elias_acs.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
-	for level in acs_pair elias_acs; do \
-	  cp $(HANDOFF_WORK)/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_WORK)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$${level}_$${corner%:*}.spef || exit 1; \
-	  done; \
+	cp $(HANDOFF_WORK)/elias_acs/layout/final.v $(HANDOFF)/elias_acs.v
+	for corner in $(CORNER_RC); do \
+	  cp $(HANDOFF_WORK)/elias_acs/parasitics/$${corner#*:}.spef $(HANDOFF)/elias_acs_$${corner%:*}.spef || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$corner CORNERS=$$corner \
-	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_$$corner.spef > /dev/null || exit 1; \
-	done
-	for corner in slow typ fast; do \
-	  $(TOP) FLOW_VARIANT=eco PARTITION_VIEWS=$(HANDOFF) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$corner CORNERS=$$corner \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_$$corner.spef > /dev/null || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_slow.spef VIEW_MODE=$$mode > /dev/null && \
-	  $(TOP) FLOW_VARIANT=eco PARTITION_VIEWS=$(HANDOFF) run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_slow.spef VIEW_MODE=$$mode > /dev/null || exit 1; \
 	done
 	@for file in $(HANDOFF_FILES); do \
 	  if [ ! -s $(HANDOFF)/$$file ]; then echo "$(HANDOFF)/$$file is missing or empty"; exit 1; fi; \
 	done
+	scripts/check_abstract.sh $(HANDOFF)/acs_pair.lef
 	@! grep -H -E "^\[ERROR|STA-03[0-9][0-9].*not found" $(HANDOFF_WORK)/logs/*.log
 	@ls -l $(HANDOFF)
 

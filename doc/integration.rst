@@ -143,16 +143,24 @@ at the top, because their drops add. Sign-off measures 0.086% in
 Antennas
 ~~~~~~~~
 
-The abstracts carry no antenna data, so a net that crosses a level's edge
-can break the antenna rule at a gate that the other level cannot see. The
-flow therefore places an antenna diode (``sg13g2_antennanp``, the
-``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of every
-input port at both levels, and at the top beside every gate that a partition
-drives. The partition of route-2 has 89 such diodes at its inputs, and the
-top of route-6 has 91 at its inputs and 172 at gates driven by the
-partitions (the partial sums and scan outputs). The chip's own wires to the
-top's inputs therefore meet a diode inside the block. Outputs are driven by
-cells inside the block and have no gate behind the pin.
+The abstract of ``acs_pair`` carries the antenna data of every signal pin,
+found in its routed database by ``flow/scripts/pin_antenna.py``. An input
+gives ANTENNAGATEAREA, the gate area of every cell input on the pin's net,
+and ANTENNADIFFAREA of the antenna diode beside it. An output gives
+ANTENNADIFFAREA of its driver. Every pin gives ANTENNAPARTIALMETALAREA and
+ANTENNAPARTIALCUTAREA of the partition's own wiring on its net, layer by
+layer, as the LEF antenna model for hierarchical checks defines them. The
+top's antenna check therefore judges every net into a partition. The gate
+and diffusion areas carry no layer, although 18 inputs and 55 outputs reach
+their cells only through Metal4 or Metal5, so the check counts the diode or
+driver as joined on Metal3 as well. ``make handoff`` fails when a signal pin
+of the abstract lacks these values (``scripts/check_abstract.sh``).
+
+The flow also places an antenna diode (``sg13g2_antennanp``, the
+``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of
+every input port at both levels, and at the top beside every gate that a
+partition drives. The abstract of ``elias_acs`` carries no antenna data,
+and the chip's own wires to the top's inputs meet a diode inside the block.
 
 Density
 ~~~~~~~
