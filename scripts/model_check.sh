@@ -4,6 +4,7 @@
 cd "$(dirname "$0")/.."
 views=${MODEL_CHECK_VIEWS:-build/handoff}
 out=${MODEL_CHECK_OUT:-build/model_check}
+tolerance=0.030
 mkdir -p $out
 rm -f $out/*.txt
 exec > >(tee $out/report.txt) 2>&1
@@ -20,6 +21,7 @@ done
 
 run() {
   CHECK_VIEW=$1 CHECK_CORNER=$2 CHECK_MODE=$3 CHECK_DIR=$views CHECK_REPORT=$out/$1_$2_$3.txt \
+    CHECK_REFERENCES=$out/references_$2_$3.txt \
     sta -no_init -no_splash -threads 3 -exit flow/scripts/model_check.tcl > $out/$1_$2_$3.log 2>&1
   if [ ! -s $out/$1_$2_$3.txt ] || grep -q "^Error" $out/$1_$2_$3.log; then
     echo "MODEL CHECK FAIL: the $1 timing at $2 in $3 did not finish, see $out/$1_$2_$3.log"
@@ -37,6 +39,11 @@ for mode in func shift; do
   done
 done
 [ $status -eq 0 ] || exit 1
+
+# the transitions that the top presents, against those the model was made with
+echo "transitions at the partitions' pins (ns)"
+BOUNDARY_VIEWS=$views BOUNDARY_OUT=$out/boundary scripts/boundary_slews.sh --check || status=1
+echo
 
 # partition's own figures against its budgets
 echo "partition alone, worst slack by port group (ns)"
@@ -83,6 +90,21 @@ awk 'NR > 1 && $8 ~ /^-?[0-9.]+$/ {
     if (size > largest) { largest = size; row = $0 }
   }
   END { printf "\nlargest difference %.3f ns:\n%s\n", largest, row }' $table
+
+# A positive difference is slack that the model shows and flat timing does
+# not. Up to 30 ps of it is accepted; pessimism is not limited.
+echo
+if ! awk -v tolerance=$tolerance 'NR > 1 && $8 ~ /^-?[0-9.]+$/ && $8 > tolerance + 0.0005 {
+    print "OPTIMISTIC " $0
+    found = 1
+  }
+  END { exit found }' $table; then
+  echo "MODEL CHECK FAIL: the model is optimistic by more than $tolerance ns"
+  status=1
+else
+  awk 'NR > 1 && $8 ~ /^-?[0-9.]+$/ && (row == "" || $8 > most) { most = $8; row = $0 }
+    END { printf "most optimistic row, within the tolerance of '$tolerance' ns:\n%s\n", row }' $table
+fi
 
 [ $status -eq 0 ] && echo "MODEL CHECK PASS" || echo "MODEL CHECK FAIL"
 exit $status

@@ -43,7 +43,38 @@ switch $view {
 set level [expr {$view eq "partition" ? "acs_pair" : "elias_acs"}]
 source constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
-source constraints/${level}_interface.sdc
+
+# The top's port budgets count from a register near the mean clock arrival,
+# which moves once the partitions' registers count too. Flat timing takes
+# the register that the model timing chose, so that a difference between
+# the two comes from the model alone.
+set references $::env(CHECK_REFERENCES)
+switch $view {
+  model {
+    source constraints/${level}_interface.sdc
+    set file [open $references w]
+    foreach key [array names ::clock_arrival::chosen] {
+      puts $file [split $key ,]
+    }
+    close $file
+  }
+  flat {
+    set file [open $references]
+    set chosen [split [string trim [read $file]] "\n"]
+    close $file
+    set file [open constraints/${level}_interface.sdc]
+    set text [read $file]
+    close $file
+    foreach line $chosen {
+      lassign $line clock pin
+      set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    }
+    eval $text
+  }
+  partition {
+    source constraints/${level}_interface.sdc
+  }
+}
 
 set report [open $::env(CHECK_REPORT) w]
 proc line { args } {
