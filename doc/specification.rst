@@ -625,6 +625,14 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV derates and
 an uncertainty of 3% of the period, hold at the slow and fast corners with
 50 ps. Top port budgets count from the mean clock arrival at the registers.
 
+Parasitics are extracted from each routed layout with the kit's rule file,
+which gives nominal values only. The slow corner takes the extracted
+capacitance times 1.12 and the fast corner times 0.88, the typical corner
+takes it unscaled, and resistance is never scaled. These are the factors
+that sign-off applies, and the partition's timing views used by the top's
+flow, its sign-off and the hand-off are written from the same extraction of
+each corner.
+
 The partition's port budgets follow from the chain. Command and error
 outputs leave a station register at the east edge and enter the next
 partition's station register through a 40 um channel, and the partial sum
@@ -825,3 +833,59 @@ The RTL is frozen at commit df56179, after the first pass of both levels to
 GDS and through sign-off. A later change to any file under ``rtl/`` needs a
 reason from a report, a review finding or a failing test, which is given in
 its commit message and in the record of the run that follows it.
+
+Verification
+------------
+
+The top's testbench is self-checking and written from this specification
+and the interface specification. Its runs and the partition's own bench
+are listed in the design review table. Sign-off draws 30 mutants of the
+top's RTL, and six of them survive every run of the bench. For each, the
+RTL gives a reason why no top output can differ. These reasons were found
+by reading the RTL and are not proofs. ``scripts/mutant_compare.sh``
+simulates each survivor as the mutant run built it, over all twelve runs
+of the bench from five start states, and finds every top output equal to
+that of the unmutated design in every cycle.
+
+.. list-table:: Mutants of the top that no output shows
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no top output shows it
+   * - 3
+     - ``job_take`` held at 1 as the load enable of the sequencer's
+       ``active_number``
+     - The register then reloads ``job_number`` in every idle cycle, but
+       it is read only at ``sweep_issue`` and with ``job_end``, and at both
+       it holds the number loaded when the job was taken.
+   * - 6
+     - bit 13 of the combiner's ``stage1_v_q`` inverted while it holds
+     - The register is loaded afresh in every cycle with ``stage1_valid``
+       or ``beam_valid``, and every reader qualifies it with the valid bit
+       that travels beside it.
+   * - 9
+     - the job table's ``older`` without reset
+     - ``older`` is read only while both channels wait, and each waiting
+       bit is set in the same cycle as ``older`` is written, so it is
+       always written after a reset before it is read.
+   * - 13
+     - the engine's root clock gate held open
+     - While the gate would be closed the sequencer is idle and every
+       engine register holds its value. For the combiner this rests on a
+       count of cycles from the last error launch with no cycle to spare,
+       made for ``LANE_MULTS`` = 2 only.
+   * - 18
+     - ``cmd_out_addr`` of the station of ``u_pair0`` without reset
+     - It can differ only while ``cmd_out_valid`` is 0, and every reader
+       in the partitions qualifies the address with that valid bit.
+   * - 24
+     - ``psum_valid`` of the lane of ``u_pair1`` held at 1
+     - The combiner's capture register for ``u_pair1`` then loads in every
+       cycle, but it is read only at ``capture3_valid``, when it holds the
+       valid partial sum of the same sample, because the four lanes run
+       the same schedule one cycle apart.
+
+Sign-off's proof of each survivor stops at its CPU limit of 20 s, which
+its patience setting does not raise, so the mutant bar of the top is open
+on a fault of the command (signoff/pending).

@@ -34,6 +34,7 @@ verdict() {
 
 step signoff-acs_pair verdict signoff/acs_pair.toml build/signoff/acs_pair
 step signoff-elias_acs verdict signoff/elias_acs.toml build/signoff/elias_acs
+step mutant-compare scripts/mutant_compare.sh -j 4 -o build/mutant_compare build/signoff/elias_acs
 
 step layout make check-layout
 step flat-timing scripts/flat_timing.sh
@@ -42,6 +43,8 @@ step scan-top scripts/scan_shift.sh top
 step loop-latency scripts/loop_latency.sh
 step idle-power scripts/idle_power.sh
 step reset-x tb/xcheck.sh
+step handoff make handoff
+step model-check scripts/model_check.sh
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

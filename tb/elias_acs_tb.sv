@@ -361,6 +361,52 @@ module elias_acs_tb;
     end
   end
 
+  // output hash, with +output_hash
+  bit          hash_outputs;
+  logic [63:0] core_hash;
+  logic [63:0] cap_hash;
+  longint      core_edges;
+  longint      cap_edges;
+
+  // Every step is invertible, so a single cycle in which any output differs always changes
+  // the final value.
+  function automatic logic [63:0] fold_outputs(logic [63:0] hash);
+    logic [63:0] value;
+    value = {hash[58:0], hash[63:59]}
+            ^ {13'd0, scan_out, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+               m_axis_tdata};
+    value = value * 64'h0000_0100_0000_01b3;
+    return value ^ (value >> 29);
+  endfunction
+
+  initial begin
+    hash_outputs = $test$plusargs("output_hash");
+    core_hash = 64'hcbf2_9ce4_8422_2325;
+    cap_hash = 64'hcbf2_9ce4_8422_2325;
+    core_edges = 0;
+    cap_edges = 0;
+  end
+
+  always @(core_clk) begin
+    if (hash_outputs) begin
+      core_hash = fold_outputs(core_hash);
+      core_edges++;
+    end
+  end
+
+  always @(cap_clk) begin
+    if (hash_outputs) begin
+      cap_hash = fold_outputs(cap_hash);
+      cap_edges++;
+    end
+  end
+
+  final begin
+    if (hash_outputs)
+      $display("OUTPUT HASH core %016h after %0d edges, cap %016h after %0d edges", core_hash,
+               core_edges, cap_hash, cap_edges);
+  end
+
   // m_axis_tready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
