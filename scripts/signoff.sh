@@ -4,48 +4,59 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff-logs
-passed=0
-failed=0
-failures=""
+logs=build/signoff-logs
+mkdir -p $logs
+rm -f $logs/*.result
 
 step() {
   local name=$1
   shift
-  local log=build/signoff-logs/$name.log
+  local log=$logs/$name.log
   local start=$SECONDS
   if "$@" > $log 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - start)) s)"
+    echo "pass  $name ($((SECONDS - start)) s)" | tee $logs/$name.result
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 $log
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 15 $log
+    } | tee $logs/$name.result
   fi
 }
 
 # only SIGNOFF PASS signs a level off
 verdict() {
-  local out=build/signoff-logs/$(basename $2).out
+  local out=$logs/$(basename $2).out
   signoff run $1 --out $2 -j ${SIGNOFF_CORES:-8} | tee $out
   grep -q "^SIGNOFF PASS" $out
 }
 
+# The top's LVS takes the partition as clean only once the partition's own
+# sign-off has passed, so the partition goes first. The top's sign-off and
+# the checks that read its outputs then run beside the checks that read the
+# flow's results alone.
 step signoff-acs_pair verdict signoff/acs_pair.toml build/signoff/acs_pair
-step signoff-elias_acs verdict signoff/elias_acs.toml build/signoff/elias_acs
-step mutant-compare scripts/mutant_compare.sh -j 4 -o build/mutant_compare build/signoff/elias_acs
 
-step layout make check-layout
-step flat-timing scripts/flat_timing.sh
-step scan-pair scripts/scan_shift.sh pair
-step scan-top scripts/scan_shift.sh top
-step loop-latency scripts/loop_latency.sh
-step idle-power scripts/idle_power.sh
-step reset-x tb/xcheck.sh
-step handoff make handoff
-step model-check scripts/model_check.sh
+(
+  step signoff-elias_acs verdict signoff/elias_acs.toml build/signoff/elias_acs
+  step mutant-compare scripts/mutant_compare.sh -j 4 -o build/mutant_compare build/signoff/elias_acs
+  step flat-timing scripts/flat_timing.sh
+) &
+(
+  step layout make check-layout
+  step scan-pair scripts/scan_shift.sh pair
+  step scan-top scripts/scan_shift.sh top
+  step loop-latency scripts/loop_latency.sh
+  step idle-power scripts/idle_power.sh
+  step reset-x tb/xcheck.sh
+  step handoff make handoff
+  step model-check scripts/model_check.sh
+) &
+wait
 
+passed=$(cat $logs/*.result | grep -c "^pass ")
+failed=$(cat $logs/*.result | grep -c "^FAIL ")
+expected=12
+failures=$(grep -h "^FAIL " $logs/*.result | awk '{ printf " %s", $2 }')
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -eq $expected ]
