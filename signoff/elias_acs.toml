@@ -9,6 +9,13 @@ synth = "build/flow/results/ihp-sg13g2/elias_acs/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/elias_acs/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/elias_acs/$variant/6_final.gds"
 
+# The kit's extra rules run each deck on a single core. On the top three of
+# the six took 49 to 72 minutes each (route-8, no marker), and that run was
+# stopped before the other three ended. A release of this size leaves them
+# out, and so does every run of the top.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elias_acs_func.sdc", "constraints/elias_acs_interface.sdc"]
