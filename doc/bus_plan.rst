@@ -153,11 +153,11 @@ to nothing and left the crossing overflowed.
 Measured
 --------
 
-The figures below are measured on the routed layout of route-6 (flow of
+The lengths below are measured on the routed layout of route-6 (flow of
 commit eb7eb59, top after its repair stage, partition of route-2) by the
 project's own bus report (``flow/scripts/report_buses.py``, excerpt in
-``runs/route-6/bus_lengths.txt``) and by the flat timing script
-(``scripts/flat_timing.sh``).
+``runs/route-6/bus_lengths.txt``). The bus slack is that of route-9, by the
+flat timing script (``scripts/flat_timing.sh``).
 
 The table gives, for each bus of each instance, the routed length of its
 longest bit from the register or pin that drives it to the one that
@@ -245,9 +245,10 @@ project's scan shift simulation on the final netlists of both levels.
 Bus slack
 ~~~~~~~~~
 
-Flat timing of route-6 (both netlists on sign-off's parasitics) gives the
+Flat timing of route-9 (both netlists on sign-off's parasitics) gives the
 worst setup at the slow corner and the worst hold at the fast corner of
-each bus, scan kept apart. ``runs/route-6/buses.txt`` holds the report.
+each bus, scan kept apart. ``runs/route-9/buses.txt`` holds the report.
+The lengths above were measured on route-6 and not again on route-9.
 
 .. list-table::
    :header-rows: 1
@@ -260,102 +261,104 @@ each bus, scan kept apart. ``runs/route-6/buses.txt`` holds the report.
      - Hold, ``shift`` (ns)
    * - ``u_pair0``
      - command
-     - 7.157
-     - 0.297
-     - 36.257
-     - 0.297
-   * - ``u_pair0``
-     - error
-     - 7.730
-     - 0.157
-     - 36.831
-     - 0.157
-   * - ``u_pair0``
-     - psum
-     - 6.419
-     - 0.638
-     - 35.519
-     - 0.638
-   * - ``u_pair0``
-     - scan
-     - 2.982
-     - 0.488
-     - 32.082
-     - 0.488
-   * - ``u_pair1``
-     - command
-     - 6.170
+     - 6.896
      - 0.339
-     - 35.270
+     - 35.997
      - 0.339
+   * - ``u_pair0``
+     - error
+     - 7.535
+     - 0.231
+     - 36.635
+     - 0.231
+   * - ``u_pair0``
+     - psum
+     - 5.912
+     - 0.659
+     - 35.012
+     - 0.659
+   * - ``u_pair0``
+     - scan
+     - 3.485
+     - 0.362
+     - 32.585
+     - 0.362
+   * - ``u_pair1``
+     - command
+     - 6.192
+     - 0.326
+     - 35.292
+     - 0.326
    * - ``u_pair1``
      - error
-     - 6.905
-     - 0.368
-     - 36.005
-     - 0.368
+     - 6.927
+     - 0.355
+     - 36.027
+     - 0.355
    * - ``u_pair1``
      - psum
-     - 6.853
-     - 0.464
-     - 35.953
-     - 0.464
+     - 6.656
+     - 0.514
+     - 35.756
+     - 0.514
    * - ``u_pair1``
      - scan
-     - 2.907
-     - 0.391
-     - 32.008
-     - 0.391
+     - 2.746
+     - 0.463
+     - 31.846
+     - 0.463
    * - ``u_pair2``
      - command
-     - 6.173
-     - 0.334
-     - 35.273
-     - 0.334
+     - 6.188
+     - 0.322
+     - 35.288
+     - 0.322
    * - ``u_pair2``
      - error
-     - 6.907
-     - 0.363
-     - 36.007
-     - 0.363
+     - 6.922
+     - 0.351
+     - 36.022
+     - 0.351
    * - ``u_pair2``
      - psum
-     - 6.514
-     - 0.524
-     - 35.614
-     - 0.524
+     - 6.359
+     - 0.528
+     - 35.459
+     - 0.528
    * - ``u_pair2``
      - scan
-     - 2.508
-     - 0.424
-     - 31.608
-     - 0.424
+     - 2.580
+     - 0.472
+     - 31.680
+     - 0.472
    * - ``u_pair3``
      - command
-     - 6.091
-     - 0.371
-     - 35.191
-     - 0.371
+     - 6.096
+     - 0.369
+     - 35.196
+     - 0.369
    * - ``u_pair3``
      - error
-     - 6.838
-     - 0.399
-     - 35.938
-     - 0.399
+     - 6.839
+     - 0.398
+     - 35.939
+     - 0.398
    * - ``u_pair3``
      - psum
-     - 5.966
-     - 0.596
-     - 35.066
-     - 0.596
+     - 6.116
+     - 0.620
+     - 35.216
+     - 0.620
    * - ``u_pair3``
      - scan
-     - 2.343
-     - 0.486
-     - 31.443
-     - 0.486
+     - 2.404
+     - 0.500
+     - 31.504
+     - 0.500
 
 Every bus closes. The tightest functional hold is the error bus into
-``u_pair0`` at +0.157 ns (+0.137 ns on route-4). The tightest setup
+``u_pair0`` at +0.231 ns (+0.157 ns on route-6). The tightest setup
+outside scan is the partial sum of ``u_pair0`` at +5.912 ns (route-6: the
+partial sum of ``u_pair3`` at +5.966 ns). The tightest setup
 outside scan is the partial sum of ``u_pair3`` at +5.966 ns (+5.774 ns on
 route-4).

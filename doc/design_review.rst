@@ -4,7 +4,9 @@ Elias-ACS design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a failing case. A second reading of the plan against the
-requirements added four more cases (R2-1 to R2-4). The plan and the
+requirements added four more cases (R2-1 to R2-4). Later readings of the
+routed design added R3-1 to R3-8, and a reading of release 1.0's hand-off
+as a chip integrator would use it added R4-1 to R4-4. The plan and the
 Elias-ACS specification were corrected for every finding. The last column
 names the test or run that covers it. Testbench runs are ``+test=NAME`` of
 ``elias_acs_tb``.
@@ -171,3 +173,47 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - minor
      - The lane asserts the rule (``error_in_beam_cycle``).
      - one-multiplier regression, ``beam_error`` seen to fire
+   * - R4-1
+     - The top's antenna check left every net into a partition unjudged,
+       because the partition's abstract had no ANTENNAGATEAREA, and the
+       hand-off LEF gave the chip no antenna data for its pins.
+     - moderate
+     - Every signal pin of the abstract gets its gate, diffusion and partial
+       metal and cut areas from the routed database
+       (``flow/scripts/pin_antenna.py``), and ``make handoff`` fails
+       without them.
+     - the top's antenna check on route-8 and route-9, passed with no
+       note; ``scripts/check_abstract.sh``, seen to fail on route-7's
+       abstract
+   * - R4-2
+     - The top was placed, repaired and signed off with partition views of
+       nominal parasitics, while the hand-off views used each corner's
+       extraction, and arcs differed by up to 0.34 ns at the slow corner.
+     - moderate
+     - The views stage writes each corner from sign-off's extraction of
+       that corner, and the top's flow, its sign-off and the hand-off read
+       the same files.
+     - route-9
+   * - R4-3
+     - The partition's timing model was optimistic against flat timing by
+       up to 0.358 ns in setup and 0.085 ns in hold, and nothing bounded
+       it.
+     - moderate
+     - The arcs are taken under the transitions that the top presents,
+       with the slowest as each input's limit, the input arcs carry the
+       OCV derates that the model writer leaves out, and the port loads
+       are left out of the model. The model check fails on more than 30 ps
+       of optimism.
+     - model check, seen to fail on route-7's views with ideal edges
+       (0.369 ns); route-9, every row within 30 ps, fails on the transition
+       at ``u_pair0``'s clock pin (open, signoff/pending)
+   * - R4-4
+     - The pending row of the top's mutants rested on a comparison that
+       was not committed and on a patience setting that no run showed.
+     - minor
+     - The comparison is committed and runs in ``make signoff``, a run
+       with ``patience = 4`` showed the proofs' CPU limit unchanged, so the
+       row is a fault of the command, and the specification gives the
+       reason for each survivor.
+     - ``scripts/mutant_compare.sh`` in route-9's ``make signoff`` (caught
+       mutant 4 seen to differ); runs/route-7.rst

@@ -14,10 +14,10 @@ model.
 Measured figures in this document come from the run that their table or
 sentence names. Figures of the partition alone come from run route-2 (RTL of
 commit 64d1a10), whose partition is also the partition of every later top
-run. Figures of the top come from run route-6 (the top of commit eb7eb59
-with the partition of route-2), which the release run rebuilt from a clean
-checkout with identical results. The design is not signed off (see Known
-limits).
+run. Figures of the top come from run route-9 (the flow of commit 077c132,
+signed off at 21a965f, with the partition of route-2) where the table or
+sentence names it, and from route-6 (release 1.0) elsewhere. The design is
+not signed off (see Known limits).
 
 Clocks and resets
 -----------------
@@ -98,11 +98,11 @@ output delay from the mean arrival of their clock.
    * - 0
      - ``cap_clk``
      - top, ingress write side
-     - 568 (route-6)
+     - 568 (route-9)
    * - 1, 2, 11 to 14
      - ``core_clk``
      - top
-     - 641 in chains 1, 2, 11, 12 and 13, 637 in chain 14 (route-6)
+     - 641 in chains 1, 2, 11, 12 and 13, 637 in chain 14 (route-9)
    * - 3 + 2k, 4 + 2k
      - ``core_clk``
      - chains 0 and 1 of ``u_pairk``
@@ -111,7 +111,7 @@ output delay from the mean arrival of their clock.
 Chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Each partition's chains
 run from its ``scan_in[1:0]`` to its ``scan_out[1:0]`` on the west edge.
 The longest chain takes 641 shift cycles (25.6 us at 25 MHz). Every chain
-of route-6 passes the project's scan shift simulation on the final
+of route-9 passes the project's scan shift simulation on the final
 netlists of both levels. The SRAMs' BIST ports
 are tied inactive inside their wrappers.
 
@@ -138,7 +138,7 @@ and Metal1 rails, and Metal5 stripes over its SRAMs.
 
 The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5%
 at the top, because their drops add. Sign-off measures 0.086% in
-``acs_pair`` (route-2) and 0.058% in ``elias_acs`` (route-6).
+``acs_pair`` (route-2) and 0.064% in ``elias_acs`` (route-9).
 
 Antennas
 ~~~~~~~~
@@ -225,9 +225,21 @@ netlist.
 
 Each Liberty view is written in an OpenROAD session that holds its corner
 alone, from the routed level with that corner's parasitics and without port
-drivers. With several corners in one session the fast view would get the
-slow clock-to-output and hide hold misses. The views of ``elias_acs`` are
-written with the partition's hand-off views of the same corner.
+drivers or port loads. With several corners in one session the fast view
+would get the slow clock-to-output and hide hold misses. The views of
+``elias_acs`` are written with the partition's views of the same corner.
+
+The partition's views are made once, in the flow's views stage, and the
+top's flow, its sign-off and the hand-off all read those files. Each input
+pin is characterized under the transition that the top presents at it
+(``flow/acs_pair/boundary.tcl``, by pin group and corner): the slowest for
+setup arcs and the fastest for hold arcs, with 10% added on each side.
+The clock pin takes the middle of its range, because its edge also sets the
+clock-to-output arcs. The slowest transition is each input's
+``max_transition``, so the top's repair and sign-off hold the pins to it.
+The model writer leaves out the 5% OCV derates, so every setup and hold arc
+of an input carries the slack that the derates take from its worst path.
+Pin capacitance includes the partition's own wiring to the first cell.
 
 The constraints of each mode are read on the routed level at the slow
 corner with propagated clocks and written out again. The port budgets,
@@ -434,192 +446,174 @@ The top is implemented and signed off with the partition as a Liberty cell.
 ``scripts/model_check.sh`` compares that timing with flat timing of the same
 paths on the hand-off views. The model timing reads the top's netlist and
 parasitics with the partition's Liberty view. The flat timing reads both
-netlists and the partition's parasitics once for each instance. Both read
+netlists and the partition's parasitics once for each instance, and takes
+the port-budget reference register that the model timing chose. Both read
 the top's constraints of the mode. For each port group of each instance it
 reports the worst setup and hold slack of the paths through the group's
-pins, and it fails when a group has a path in one timing and not in the
-other. The east outputs of ``u_pair3`` drive nothing and are not timed.
+pins, in ``func`` and ``shift`` at the slow and fast corners. The check
+fails when a group has a path in one timing and not in the other, when the
+model shows more than 30 ps of slack that flat timing does not in any row,
+or when the top presents a transition at a partition pin outside the range
+that the views were made with. Pessimism is not limited. The east outputs
+of ``u_pair3`` drive nothing and are not timed.
 
-The table gives setup at the slow corner and hold at the fast corner in
-``func``. A positive difference means the model is optimistic. In ``shift``
-the paths and differences are the same, and setup slack is 29.1 ns larger.
+The table gives the ``func`` rows of route-9 (runs/route-9/model_check.txt).
+A positive difference means the model is optimistic. In ``shift`` the
+differences are the same, and setup slack is 29.1 ns larger.
 
-.. list-table:: Model against flat timing (release run, route-6 layout, ``func``, ns)
+.. list-table:: Model against flat timing (route-9, ``func``, ns)
    :header-rows: 1
 
    * - Instance
      - Group
-     - Setup model
-     - Setup flat
+     - Setup model, slow
+     - Setup flat, slow
      - Diff.
-     - Hold model
-     - Hold flat
-     - Diff.
+     - Hold diff., slow
+     - Hold diff., fast
    * - ``u_pair0``
      - ``cmd_in``
-     - 7.515
-     - 7.157
-     - 0.358
-     - 0.326
-     - 0.297
-     - 0.029
+     - 6.701
+     - 6.896
+     - -0.195
+     - -0.038
+     - -0.010
    * - ``u_pair0``
      - ``err_in``
-     - 7.915
-     - 7.730
-     - 0.185
-     - 0.194
-     - 0.157
-     - 0.037
+     - 7.496
+     - 7.535
+     - -0.039
+     - 0.000
+     - 0.001
    * - ``u_pair0``
      - ``psum``
-     - 6.482
-     - 6.419
-     - 0.063
-     - 0.621
-     - 0.638
-     - -0.017
-   * - ``u_pair0``
-     - chain out
-     - 6.340
-     - 6.170
-     - 0.170
-     - 0.337
-     - 0.339
-     - -0.002
-   * - ``u_pair0``
-     - scan
-     - 3.294
-     - 2.982
-     - 0.312
-     - 0.405
-     - 0.488
-     - -0.083
-   * - ``u_pair1``
-     - ``cmd_in``
-     - 6.340
-     - 6.170
-     - 0.170
-     - 0.337
-     - 0.339
-     - -0.002
-   * - ``u_pair1``
-     - ``err_in``
-     - 7.086
-     - 6.905
-     - 0.181
-     - 0.390
-     - 0.368
+     - 5.934
+     - 5.912
      - 0.022
+     - -0.021
+     - -0.007
+   * - ``u_pair0``
+     - chain out
+     - 5.695
+     - 6.192
+     - -0.497
+     - -0.101
+     - -0.031
+   * - ``u_pair0``
+     - scan
+     - 3.291
+     - 3.369
+     - -0.078
+     - -0.010
+     - -0.010
+   * - ``u_pair1``
+     - ``cmd_in``
+     - 5.695
+     - 6.192
+     - -0.497
+     - -0.101
+     - -0.031
+   * - ``u_pair1``
+     - ``err_in``
+     - 6.839
+     - 6.927
+     - -0.088
+     - -0.028
+     - -0.008
    * - ``u_pair1``
      - ``psum``
-     - 6.905
-     - 6.853
-     - 0.052
-     - 0.451
-     - 0.464
-     - -0.013
+     - 6.668
+     - 6.656
+     - 0.012
+     - -0.010
+     - -0.006
    * - ``u_pair1``
      - chain out
-     - 6.332
-     - 6.173
-     - 0.159
-     - 0.338
-     - 0.334
-     - 0.004
+     - 5.682
+     - 6.188
+     - -0.506
+     - -0.093
+     - -0.024
    * - ``u_pair1``
      - scan
-     - 2.765
-     - 2.907
-     - -0.142
-     - 0.364
-     - 0.391
-     - -0.027
+     - 2.602
+     - 2.592
+     - 0.010
+     - -0.011
+     - -0.007
    * - ``u_pair2``
      - ``cmd_in``
-     - 6.332
-     - 6.173
-     - 0.159
-     - 0.338
-     - 0.334
-     - 0.004
+     - 5.682
+     - 6.188
+     - -0.506
+     - -0.093
+     - -0.024
    * - ``u_pair2``
      - ``err_in``
-     - 7.078
-     - 6.907
-     - 0.171
-     - 0.392
-     - 0.363
-     - 0.029
+     - 6.826
+     - 6.922
+     - -0.096
+     - -0.021
+     - -0.001
    * - ``u_pair2``
      - ``psum``
-     - 6.567
-     - 6.514
-     - 0.053
-     - 0.510
-     - 0.524
-     - -0.014
+     - 6.366
+     - 6.359
+     - 0.007
+     - -0.003
+     - -0.003
    * - ``u_pair2``
      - chain out
-     - 6.281
-     - 6.091
-     - 0.190
-     - 0.360
-     - 0.371
-     - -0.011
+     - 5.620
+     - 6.096
+     - -0.476
+     - -0.122
+     - -0.041
    * - ``u_pair2``
      - scan
-     - 2.365
-     - 2.508
-     - -0.143
-     - 0.397
-     - 0.424
-     - -0.027
+     - 2.431
+     - 2.426
+     - 0.005
+     - 0.001
+     - 0.002
    * - ``u_pair3``
      - ``cmd_in``
-     - 6.281
-     - 6.091
-     - 0.190
-     - 0.360
-     - 0.371
-     - -0.011
+     - 5.620
+     - 6.096
+     - -0.476
+     - -0.122
+     - -0.041
    * - ``u_pair3``
      - ``err_in``
-     - 7.035
-     - 6.838
-     - 0.197
-     - 0.413
-     - 0.399
-     - 0.014
+     - 6.768
+     - 6.839
+     - -0.071
+     - -0.051
+     - -0.018
    * - ``u_pair3``
      - ``psum``
-     - 5.992
-     - 5.966
+     - 6.090
+     - 6.116
+     - -0.026
      - 0.026
-     - 0.594
-     - 0.596
-     - -0.002
+     - 0.010
    * - ``u_pair3``
      - scan
-     - 2.171
-     - 2.343
-     - -0.172
-     - 0.444
-     - 0.486
-     - -0.042
+     - 2.222
+     - 2.251
+     - -0.029
+     - -0.043
+     - -0.017
 
-The chain outputs of ``u_pair3`` drive nothing and have no row. The
-largest difference is 0.358 ns, setup of the command inputs of
-``u_pair0``, followed by its scan inputs with 0.312 ns. The model is
-optimistic in setup on the command, error and chain paths (0.16 to
-0.36 ns) and within 0.07 ns on the partial sums. On the scan inputs of
-``u_pair1`` to ``u_pair3``, which now arrive through the crossing
-repeaters, it is pessimistic by up to 0.172 ns. In hold the differences lie
-between -0.083 ns and +0.037 ns. The largest differences are at
-``u_pair0``, whose command nets are the longest (703 um) and reach the pins
-with the slowest edges. The model's input arcs are single values, taken
-with an ideal edge at the pin, and cannot follow the input slew. Every
-group still has positive flat slack. Flat timing remains the sign-off for
+Every row lies within the tolerance. The most optimistic is the partial-sum
+hold of ``u_pair3`` at the slow corner, 0.026 ns, because the
+clock-to-output arcs are taken at the middle of the clock pin's range and
+``u_pair3``'s clock pin sees the fastest edge. The model is pessimistic by
+up to 0.506 ns on the chain paths into ``u_pair1`` to ``u_pair3``, whose
+command inputs are characterized at the slowest transition that any of
+them sees, with 10% added (1.56 ns at the slow corner). The check still fails on route-9,
+because the top presents 0.136 ns at ``u_pair0/core_clk`` against the
+0.125 ns of the views (Known limits). Flat timing remains the sign-off for
 paths across the hierarchy.
 
 The model contains only the timing seen at the pins: setup and hold at the
@@ -639,19 +633,28 @@ Known limits
    :header-rows: 1
 
    * - Limit
-     - Figure (route-6)
-   * - The top is not signed off. Sign-off of ``elias_acs`` gives SIGNOFF
-       OPEN, with only the mutant bar missed, and ``acs_pair`` gives
-       SIGNOFF PASS. The top fails its release bars on the same item.
-     - 24 of 30 mutants caught against a bar of 26
+     - Figure (route-9)
+   * - The top is not signed off. Sign-off of ``elias_acs`` fails on two
+       pins of its electrical check and on the record of its figures,
+       which has since been updated, and its mutant bar is open on a fault
+       of the sign-off command. ``acs_pair`` gives SIGNOFF PASS.
+     - ``u_pair0/core_clk`` 0.136 ns against 0.125; ``u_msg_mem`` read data
+       pin 64.67 fF against 64; 24 of 30 mutants against a bar of 26
+   * - The transition at ``u_pair0``'s clock pin, set by the top's clock
+       trunk, lies above the range that the partition's views were made
+       with, so the model check fails.
+     - 0.136 ns at slow, 0.083 typical, 0.052 fast
+   * - The antenna gate and diffusion areas of the partition's pins carry
+       no layer, so a diode or driver that a pin reaches only through
+       Metal4 or Metal5 is counted at Metal3 as well.
+     - 18 inputs and 55 outputs
    * - The top's cell count is about twice its estimate of 15,000.
-     - 30,696 after synthesis, 32,921 placed
-   * - Density was not checked and no metal fill is inserted.
-     - left to the chip
-   * - The top was implemented and signed off with partition views that carry
-       the nominal parasitics at every corner. The hand-off views carry the
-       parasitics of each corner.
-     - arcs differ by up to 0.34 ns at slow (``scan_en`` setup) and 0.13 ns
-       at fast, and flat timing closes with the per-corner parasitics
-   * - The timing model is optimistic at the partition's inputs.
-     - up to 0.358 ns in setup and 0.037 ns in hold (``func``)
+     - 30,696 after synthesis, 32,847 placed
+   * - Density was not checked, no metal fill is inserted, and the kit's
+       extra DRC rules are left out of the top's sign-off.
+     - left to the chip; route-8 ran three of the six extra decks with no
+       marker
+   * - Release 1.1 (a build from a clean checkout with the release bars)
+       has not been made. The figures here come from route-9, built in a
+       working build folder.
+     - runs/route-7.rst

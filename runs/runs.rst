@@ -182,3 +182,55 @@ table.
      - 32,921
      - 652,025
      - Release 1.0 run
+   * - route-7
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage; hand-off and model check only, on partition views with ideal edges
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not run
+     - not counted
+     - 652,025
+     - Partition views of each corner, antenna values and a bounded model (routes 7 to 9)
+   * - route-8
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage; sign-off stopped in the kit's extra DRC rules
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - three of six extra decks clean, rest not run
+     - not counted
+     - 652,025
+     - Partition views of each corner, antenna values and a bounded model (routes 7 to 9)
+   * - route-9
+     - ``acs_pair``
+     - 64d1a10
+     - GDS from an empty build folder (route-2's netlist and layout), SIGNOFF PASS
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - Partition views of each corner, antenna values and a bounded model (routes 7 to 9)
+   * - route-9
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage, SIGNOFF FAIL (electrical, record), mutants open
+     - 0
+     - 0
+     - +1.150
+     - +0.050
+     - 0
+     - 0
+     - 32,847
+     - 652,025
+     - Partition views of each corner, antenna values and a bounded model (routes 7 to 9)

@@ -53,10 +53,10 @@ step signoff-acs_pair verdict signoff/acs_pair.toml build/signoff/acs_pair
 ) &
 wait
 
-passed=$(cat $logs/*.result | grep -c "^pass ")
-failed=$(cat $logs/*.result | grep -c "^FAIL ")
-expected=12
-failures=$(grep -h "^FAIL " $logs/*.result | awk '{ printf " %s", $2 }')
+verdicts=$(for result in $logs/*.result; do head -n 1 $result; done)
+passed=$(echo "$verdicts" | grep -c "^pass ")
+failed=$(echo "$verdicts" | grep -c "^FAIL ")
+failures=$(echo "$verdicts" | awk '$1 == "FAIL" { printf " %s", $2 }')
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq $expected ]
+[ $failed -eq 0 ] && [ $passed -eq 12 ]
