@@ -821,7 +821,7 @@ after synthesis and are the delivered build.
 The top's own logic synthesizes to about 30,700 cells, twice the first
 estimate of 15,000. Mapped unit by unit without the flow's buffers, the
 combiner takes about 7,200 cells (the sum of four partial sums, the modulus
-square y |y|^2 and the scaled error), the re-detector about 6,200 (two
+square ``y |y|^2`` and the scaled error), the re-detector about 6,200 (two
 detection phases, the frame buffers and the duplicate key table), the
 covariance accumulator about 2,800 and the sequencer about 2,100 (the seed
 column's normalization). Ingress, dispatch, the message queue, the job
