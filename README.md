@@ -69,7 +69,7 @@ the project's own scripts for scan shift, loop latency (RTL and
 netlists), idle power, flat timing with bus slack by bus, the mutant
 output comparison, the floorplan, layout and partial-sum layer checks;
 hand-off views (`make handoff`, which fails on an abstract without antenna
-values); CI (11 steps in 10:35 on a clean clone of 077c132 with an empty
+values); CI (11 steps in 11:32 on a clean clone of 3616bc6 with an empty
 HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
