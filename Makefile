@@ -98,7 +98,7 @@ $(eval $(call stage,top-eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gd
 	signoff run signoff/elias_acs.toml -D variant=base --only parasitics --out build/signoff-top-base -j $(ROUTE_CORES) && \
 	mkdir -p $(ECO_RESULTS) && cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/ && \
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/elias_acs/base/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_BUFFER_CELL=sg13g2_buf_4 && \
+	  ECO_ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/elias_acs/base/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=0.9 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_BUFFER_CELL=sg13g2_buf_4 && \
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done

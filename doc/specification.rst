@@ -539,12 +539,16 @@ Clock distribution
 
 ``core_clk`` enters on the west edge at the height of the partitions' clock
 pins. A root buffer beside the pin (``clock_root``, sg13g2_buf_16) drives the
-top's own tree and a trunk along the partitions' central band. The trunk has
-one sg13g2_buf_16 in the channel west of each partition (``clock_trunk_k``),
-which drives that partition's clock pin and the next segment east, 960 um
-over the partition on TopMetal2. The tree builder sees only the top's
-registers, whose branches all start at a root gate, so it balances gates and
-not leaves. Its delay buffers stand in front of gates, and those behind a
+top's own tree and a trunk along the partitions' central band. In the
+channel west of each partition a trunk buffer (``clock_trunk_k``,
+sg13g2_buf_16) drives the next segment east, 960 um over the partition on
+TopMetal2, and a pin buffer (``clock_pin_k``, sg13g2_buf_16) drives that
+partition's clock pin alone, so every clock pin sees the same short net and
+stays inside the transition range of the partition's timing views. The last
+segment ends at ``clock_pin_3`` and has no trunk buffer.
+
+The tree builder sees only the top's registers, whose branches all start at
+a root gate, so it balances gates and not leaves. Its delay buffers stand in front of gates, and those behind a
 gate are stopped with it. A gated region narrower than the buffer distance
 gets all sixteen branches on its root buffer, so every clock buffer that
 drives more than eight loads is given one more level, a copy of itself for

@@ -1,6 +1,8 @@
-# core_clk trunk: a root buffer beside the pin drives the top's tree and one
-# buffer in the channel west of each partition, which drives that
-# partition's clock pin and the next segment east
+# core_clk trunk: a root buffer beside the pin drives the top's tree and the
+# trunk. In the channel west of each partition a trunk buffer drives the next
+# segment east and a pin buffer, which drives the partition's clock pin alone.
+# A trunk buffer that also drove its pin gave that pin the segment's slew
+# (0.136 ns at u_pair0 against 0.052 ns at u_pair3, slow corner).
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set row_height [ord::microns_to_dbu 3.78]
@@ -36,7 +38,8 @@ foreach load $top_loads {
   $load connect $root_net
 }
 
-# one buffer in the channel west of each partition
+# trunk and pin buffers in the channel west of each partition; u_pair3's pin
+# buffer hangs on the last segment, which goes no further
 set region_east [expr [$core xMin] + [ord::microns_to_dbu $::env(TOP_REGION_WIDTH)]]
 set segment $root_net
 foreach index {0 1 2 3} {
@@ -48,8 +51,12 @@ foreach index {0 1 2 3} {
   }
   set clock_pin [$partition findITerm core_clk]
   set height [expr ([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2]
-  set segment [clock_cell clock_trunk_$index $trunk_master [expr ($west + [[$partition getBBox] xMin]) / 2] $height $segment]
-  $clock_pin connect $segment
+  set x [expr ($west + [[$partition getBBox] xMin]) / 2]
+  if { $index < 3 } {
+    set segment [clock_cell clock_trunk_$index $trunk_master $x $height $segment]
+  }
+  set pin_net [clock_cell clock_pin_$index $trunk_master $x [expr $height + $row_height] $segment]
+  $clock_pin connect $pin_net
 }
 foreach inst [$block getInsts] {
   if { [string match clock_* [$inst getName]] } {
@@ -57,4 +64,4 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-utl::info FLW 941 "core_clk trunk: root buffer and 4 channel buffers, [llength $top_loads] loads of the top's tree."
+utl::info FLW 941 "core_clk trunk: root buffer, 3 trunk and 4 pin buffers, [llength $top_loads] loads of the top's tree."

@@ -53,13 +53,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A driver over its capacitance limit with the extracted wires gets a buffer
+# A driver near its capacitance limit with the extracted wires gets a buffer
 # beside it. repair_design, which estimates the wires, left the memory's read
-# data pin over the limit.
-with_output_to_variable capacitance_report { report_check_types -max_capacitance -violators }
+# data pin over the limit. One such pin passed this check and was 1% over
+# after this stage's own incremental route, so the repair keeps a margin.
+with_output_to_variable capacitance_report { report_check_types -max_capacitance -max_count 500 -digits 5 }
 set overloaded 0
+set checked 0
 foreach line [split $capacitance_report "\n"] {
-  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name] } {
+  if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)$} $line -> pin_name limit load] } {
+    continue
+  }
+  incr checked
+  if { $load < $::env(ECO_CAP_MARGIN) * $limit } {
     continue
   }
   set pin [get_pins $pin_name]
@@ -70,7 +76,10 @@ foreach line [split $capacitance_report "\n"] {
     -buffer_name eco_load_buffer -net_name eco_load_net
   incr overloaded
 }
-utl::info FLW 953 "$overloaded drivers over their capacitance limit get a buffer."
+if { $checked == 0 } {
+  utl::error FLW 954 "The capacitance report lists no pin."
+}
+utl::info FLW 953 "$overloaded drivers above $::env(ECO_CAP_MARGIN) of their capacitance limit get a buffer."
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
