@@ -17,16 +17,16 @@ elias_acs,bench_idle_start_ns,3.1871e+06
 elias_acs,bench_load_end_ns,1.3056e+06
 elias_acs,bench_load_start_ns,919910
 elias_acs,bench_sweep_cycles,528
-elias_acs,cell_area_um2,597200
+elias_acs,cell_area_um2,597450
 elias_acs,core_area_um2,5.8889e+06
 elias_acs,die_area_um2,6.0877e+06
 elias_acs,excepted_endpoints,8042
 elias_acs,exceptions,10
-elias_acs,hold_slack_ns,0.049794
+elias_acs,hold_slack_ns,0.045889
 elias_acs,max_delays_ns,50
 elias_acs,period_ns,10
-elias_acs,power_mw,86.069
-elias_acs,setup_slack_ns,1.1503
+elias_acs,power_mw,86.116
+elias_acs,setup_slack_ns,1.2935
 elias_acs,synth_cells,30696
 elias_acs,timed_endpoints,26022
-elias_acs,wire_length_um,1.8013e+06
+elias_acs,wire_length_um,1.8017e+06
