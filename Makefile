@@ -17,7 +17,7 @@ FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tc
 PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
 TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
 
-.PHONY: all synth place route views check-floorplan check-layout signoff handoff ci-place signoff-early FORCE
+.PHONY: all synth place route views check-floorplan check-layout bus-report signoff handoff ci-place signoff-early FORCE
 all: place check-floorplan
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -123,6 +123,13 @@ check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_psum_layers.tcl RUN_LOG_NAME_STEM=check_psum_layers \
 	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# routed length, layers, repeaters and registers of every bus between the
+# top and its partitions, for the bus plan
+bus-report: $(STAMPS)/top-eco.done
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/report_buses.py RUN_LOG_NAME_STEM=report_buses \
+	  BUS_ODB=$(ECO_RESULTS)/6_final.odb BUS_REPORT=build/bus_lengths.txt
+	cat build/bus_lengths.txt
 
 # both levels to GDS, the partition's views, sign-off and the own checks;
 # this takes hours and runs outside continuous integration

@@ -153,11 +153,11 @@ to nothing and left the crossing overflowed.
 Measured
 --------
 
-The lengths below are measured on the routed layout of route-6 (flow of
-commit eb7eb59, top after its repair stage, partition of route-2) by the
-project's own bus report (``flow/scripts/report_buses.py``, excerpt in
-``runs/route-6/bus_lengths.txt``). The bus slack is that of route-9, by the
-flat timing script (``scripts/flat_timing.sh``).
+The lengths below are measured on the routed layout of release 1.1 (top
+after its repair stage, partition of route-2) by the project's own bus
+report (``make bus-report``, excerpt in
+``runs/release-1.1/bus_lengths.txt``). The bus slack is that of the same
+run, by the flat timing script (``scripts/flat_timing.sh``).
 
 The table gives, for each bus of each instance, the routed length of its
 longest bit from the register or pin that drives it to the one that
@@ -173,27 +173,27 @@ and the cycles it takes.
      - ``u_pair2``
      - ``u_pair3``
    * - command, path / longest wire (um)
-     - 703 / 703
+     - 645 / 645
      - 41 / 41
      - 41 / 41
      - 41 / 41
    * - error, path / longest wire (um)
-     - 278 / 278
+     - 274 / 274
      - 41 / 41
      - 41 / 41
      - 41 / 41
    * - command and error, repeaters and cycles
-     - 0, 1
+     - 1, 1
      - 0, 1
      - 0, 1
      - 0, 1
    * - partial sum, path / longest wire (um)
-     - 294 / 184
-     - 2099 / 1085
-     - 3185 / 2002
-     - 4273 / 2924
+     - 278 / 168
+     - 2105 / 1085
+     - 3199 / 2139
+     - 4270 / 2924
    * - partial sum, repeaters on the longest bit and cycles
-     - 2, 1
+     - 3, 1
      - 3, 1
      - 2, 1
      - 2, 1
@@ -203,30 +203,33 @@ and the cycles it takes.
      - 1911
      - 2861
    * - scan in, path / longest wire (um), repeaters
-     - 1149 / 1133, 1
-     - 3146 / 1567, 3
-     - 4145 / 1937, 3
-     - 5103 / 2877, 5
+     - 1150 / 1120, 2
+     - 3156 / 1060, 4
+     - 4161 / 1941, 5
+     - 5104 / 2899, 6
    * - scan out, path / longest wire (um), repeaters
-     - 1163 / 1138, 2
-     - 3330 / 1662, 3
+     - 1157 / 1137, 2
+     - 3317 / 1666, 3
      - 4273 / 1969, 3
-     - 5212 / 2887, 3
+     - 5218 / 2891, 3
    * - ``core_clk``, path (um) and buffers from the root
-     - 2141, 4
-     - 3126, 5
-     - 4114, 6
-     - 4137, 7
+     - 2154, 4
+     - 3199, 5
+     - 4244, 6
+     - 4245, 6
    * - ``core_clk`` on TopMetal2 (um)
-     - 951
-     - 1879
-     - 2832
-     - 2832
+     - 939
+     - 1883
+     - 2814
+     - 2814
 
 Every command and error hop, and every partial sum, is taken by exactly one
 register, so each bus takes one cycle as planned. The partial sums of
-``u_pair0`` do not cross a partition and have no fixed repeater; the two on
-its longest bit were added by timing repair.
+``u_pair0`` do not cross a partition and have no fixed repeater; the three on
+its longest bit were added by timing repair, as was the one on the longest
+command bit of ``u_pair0``. The clock rows count the whole of each net on
+the way, so ``u_pair2``, whose pin buffer hangs on the segment that runs
+on to ``u_pair3``'s channel, reads the same length as ``u_pair3``.
 The partial-sum valid bit also feeds logic ahead of its capture register.
 Every crossing partial-sum bit of ``u_pair1`` to ``u_pair3`` runs on
 TopMetal2 over the partitions and the margins (``make check-layout``, 164
@@ -235,7 +238,7 @@ bits), and the longest wire between repeaters is the TopMetal2 crossing of
 channel from the partition's pin to the track, mostly on Metal4.
 
 At the slow corner the flat timing of the whole block leaves at least
-5.9 ns of setup slack on every functional bus, far inside the share of
+5.8 ns of setup slack on every functional bus, far inside the share of
 beta = 0.25 of the period that the method allows for one wire.
 
 The scan buses (two inputs and two outputs for each partition) run at
@@ -245,10 +248,10 @@ project's scan shift simulation on the final netlists of both levels.
 Bus slack
 ~~~~~~~~~
 
-Flat timing of route-9 (both netlists on sign-off's parasitics) gives the
-worst setup at the slow corner and the worst hold at the fast corner of
-each bus, scan kept apart. ``runs/route-9/buses.txt`` holds the report.
-The lengths above were measured on route-6 and not again on route-9.
+Flat timing of release 1.1 (both netlists on sign-off's parasitics) gives
+the worst setup at the slow corner and the worst hold at the fast corner of
+each bus, scan kept apart. ``runs/release-1.1/buses.txt`` holds the
+report.
 
 .. list-table::
    :header-rows: 1
@@ -261,104 +264,102 @@ The lengths above were measured on route-6 and not again on route-9.
      - Hold, ``shift`` (ns)
    * - ``u_pair0``
      - command
-     - 6.896
-     - 0.339
-     - 35.997
-     - 0.339
+     - 6.968
+     - 0.300
+     - 36.068
+     - 0.300
    * - ``u_pair0``
      - error
-     - 7.535
-     - 0.231
-     - 36.635
-     - 0.231
+     - 7.616
+     - 0.191
+     - 36.716
+     - 0.191
    * - ``u_pair0``
      - psum
-     - 5.912
-     - 0.659
-     - 35.012
-     - 0.659
+     - 5.828
+     - 0.691
+     - 34.928
+     - 0.692
    * - ``u_pair0``
      - scan
-     - 3.485
-     - 0.362
-     - 32.585
-     - 0.362
+     - 3.451
+     - 0.325
+     - 32.551
+     - 0.325
    * - ``u_pair1``
      - command
-     - 6.192
-     - 0.326
-     - 35.292
-     - 0.326
+     - 6.152
+     - 0.332
+     - 35.252
+     - 0.332
    * - ``u_pair1``
      - error
-     - 6.927
-     - 0.355
-     - 36.027
-     - 0.355
+     - 6.887
+     - 0.361
+     - 35.987
+     - 0.361
    * - ``u_pair1``
      - psum
-     - 6.656
-     - 0.514
-     - 35.756
-     - 0.514
+     - 6.612
+     - 0.542
+     - 35.712
+     - 0.542
    * - ``u_pair1``
      - scan
-     - 2.746
-     - 0.463
-     - 31.846
-     - 0.463
+     - 2.805
+     - 0.438
+     - 31.905
+     - 0.438
    * - ``u_pair2``
      - command
-     - 6.188
-     - 0.322
-     - 35.288
-     - 0.322
+     - 6.130
+     - 0.349
+     - 35.230
+     - 0.349
    * - ``u_pair2``
      - error
-     - 6.922
-     - 0.351
-     - 36.022
-     - 0.351
+     - 6.864
+     - 0.378
+     - 35.964
+     - 0.378
    * - ``u_pair2``
      - psum
      - 6.359
-     - 0.528
+     - 0.522
      - 35.459
-     - 0.528
+     - 0.522
    * - ``u_pair2``
      - scan
-     - 2.580
-     - 0.472
-     - 31.680
-     - 0.472
+     - 2.429
+     - 0.487
+     - 31.529
+     - 0.487
    * - ``u_pair3``
      - command
-     - 6.096
-     - 0.369
-     - 35.196
-     - 0.369
+     - 5.978
+     - 0.409
+     - 35.078
+     - 0.409
    * - ``u_pair3``
      - error
-     - 6.839
-     - 0.398
-     - 35.939
-     - 0.398
+     - 6.721
+     - 0.438
+     - 35.821
+     - 0.438
    * - ``u_pair3``
      - psum
-     - 6.116
-     - 0.620
-     - 35.216
-     - 0.620
+     - 5.997
+     - 0.582
+     - 35.097
+     - 0.582
    * - ``u_pair3``
      - scan
-     - 2.404
-     - 0.500
-     - 31.504
-     - 0.500
+     - 2.523
+     - 0.548
+     - 31.623
+     - 0.548
 
 Every bus closes. The tightest functional hold is the error bus into
-``u_pair0`` at +0.231 ns (+0.157 ns on route-6). The tightest setup
-outside scan is the partial sum of ``u_pair0`` at +5.912 ns (route-6: the
-partial sum of ``u_pair3`` at +5.966 ns). The tightest setup
-outside scan is the partial sum of ``u_pair3`` at +5.966 ns (+5.774 ns on
-route-4).
+``u_pair0`` at +0.191 ns (+0.231 ns on route-9). The tightest setup
+outside scan is the partial sum of ``u_pair0`` at +5.828 ns (+5.912 ns on
+route-9).

@@ -182,9 +182,9 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
        metal and cut areas from the routed database
        (``flow/scripts/pin_antenna.py``), and ``make handoff`` fails
        without them.
-     - the top's antenna check on route-8 and route-9, passed with no
-       note; ``scripts/check_abstract.sh``, seen to fail on route-7's
-       abstract
+     - the top's antenna check on route-8, route-9 and release 1.1,
+       passed with no note; ``scripts/check_abstract.sh``, seen to fail on
+       route-7's abstract
    * - R4-2
      - The top was placed, repaired and signed off with partition views of
        nominal parasitics, while the hand-off views used each corner's
@@ -193,7 +193,7 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - The views stage writes each corner from sign-off's extraction of
        that corner, and the top's flow, its sign-off and the hand-off read
        the same files.
-     - route-9
+     - route-9, release 1.1
    * - R4-3
      - The partition's timing model was optimistic against flat timing by
        up to 0.358 ns in setup and 0.085 ns in hold, and nothing bounded
@@ -205,8 +205,9 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
        are left out of the model. The model check fails on more than 30 ps
        of optimism.
      - model check, seen to fail on route-7's views with ideal edges
-       (0.369 ns); route-9, every row within 30 ps, fails on the transition
-       at ``u_pair0``'s clock pin (open, signoff/pending)
+       (0.369 ns); release 1.1, every row within 30 ps (0.023 ns at most)
+       and every pin's transition within the views' range, after each
+       partition clock pin got a trunk buffer of its own (route-10)
    * - R4-4
      - The pending row of the top's mutants rested on a comparison that
        was not committed and on a patience setting that no run showed.
@@ -215,5 +216,6 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
        with ``patience = 4`` showed the proofs' CPU limit unchanged, so the
        row is a fault of the command, and the specification gives the
        reason for each survivor.
-     - ``scripts/mutant_compare.sh`` in route-9's ``make signoff`` (caught
-       mutant 4 seen to differ); runs/route-7.rst
+     - ``scripts/mutant_compare.sh`` in the ``make signoff`` of route-9
+       and release 1.1 (caught mutant 4 seen to differ on route-9);
+       runs/route-7.rst and runs/release-1.1.rst

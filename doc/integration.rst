@@ -14,10 +14,10 @@ model.
 Measured figures in this document come from the run that their table or
 sentence names. Figures of the partition alone come from run route-2 (RTL of
 commit 64d1a10), whose partition is also the partition of every later top
-run. Figures of the top come from run route-9 (the flow of commit 077c132,
-signed off at 21a965f, with the partition of route-2) where the table or
-sentence names it, and from route-6 (release 1.0) elsewhere. The design is
-not signed off (see Known limits).
+run. Figures of the top come from release 1.1 (commit 79728d9, built from a
+fresh clone, with the partition of route-2) where the table or sentence
+names it, and from route-6 (release 1.0) elsewhere. The design is not
+signed off (see Known limits).
 
 Clocks and resets
 -----------------
@@ -98,11 +98,11 @@ output delay from the mean arrival of their clock.
    * - 0
      - ``cap_clk``
      - top, ingress write side
-     - 568 (route-9)
+     - 568 (release 1.1)
    * - 1, 2, 11 to 14
      - ``core_clk``
      - top
-     - 641 in chains 1, 2, 11, 12 and 13, 637 in chain 14 (route-9)
+     - 641 in chains 1, 2, 11, 12 and 13, 637 in chain 14 (release 1.1)
    * - 3 + 2k, 4 + 2k
      - ``core_clk``
      - chains 0 and 1 of ``u_pairk``
@@ -111,7 +111,7 @@ output delay from the mean arrival of their clock.
 Chain j runs from ``scan_in[j]`` to ``scan_out[j]``. Each partition's chains
 run from its ``scan_in[1:0]`` to its ``scan_out[1:0]`` on the west edge.
 The longest chain takes 641 shift cycles (25.6 us at 25 MHz). Every chain
-of route-9 passes the project's scan shift simulation on the final
+of release 1.1 passes the project's scan shift simulation on the final
 netlists of both levels. The SRAMs' BIST ports
 are tied inactive inside their wrappers.
 
@@ -138,7 +138,7 @@ and Metal1 rails, and Metal5 stripes over its SRAMs.
 
 The static IR-drop limit of 3% is shared as 1.5% in the partition and 1.5%
 at the top, because their drops add. Sign-off measures 0.086% in
-``acs_pair`` (route-2) and 0.064% in ``elias_acs`` (route-9).
+``acs_pair`` (route-2) and 0.077% in ``elias_acs`` (release 1.1).
 
 Antennas
 ~~~~~~~~
@@ -457,11 +457,12 @@ or when the top presents a transition at a partition pin outside the range
 that the views were made with. Pessimism is not limited. The east outputs
 of ``u_pair3`` drive nothing and are not timed.
 
-The table gives the ``func`` rows of route-9 (runs/route-9/model_check.txt).
+The table gives the ``func`` rows of release 1.1
+(runs/release-1.1/model_check.txt).
 A positive difference means the model is optimistic. In ``shift`` the
 differences are the same, and setup slack is 29.1 ns larger.
 
-.. list-table:: Model against flat timing (route-9, ``func``, ns)
+.. list-table:: Model against flat timing (release 1.1, ``func``, ns)
    :header-rows: 1
 
    * - Instance
@@ -473,147 +474,147 @@ differences are the same, and setup slack is 29.1 ns larger.
      - Hold diff., fast
    * - ``u_pair0``
      - ``cmd_in``
-     - 6.701
-     - 6.896
-     - -0.195
-     - -0.038
-     - -0.010
-   * - ``u_pair0``
-     - ``err_in``
-     - 7.496
-     - 7.535
-     - -0.039
-     - 0.000
-     - 0.001
-   * - ``u_pair0``
-     - ``psum``
-     - 5.934
-     - 5.912
-     - 0.022
-     - -0.021
-     - -0.007
-   * - ``u_pair0``
-     - chain out
-     - 5.695
-     - 6.192
-     - -0.497
-     - -0.101
-     - -0.031
-   * - ``u_pair0``
-     - scan
-     - 3.291
-     - 3.369
-     - -0.078
-     - -0.010
-     - -0.010
-   * - ``u_pair1``
-     - ``cmd_in``
-     - 5.695
-     - 6.192
-     - -0.497
-     - -0.101
-     - -0.031
-   * - ``u_pair1``
-     - ``err_in``
-     - 6.839
-     - 6.927
-     - -0.088
-     - -0.028
-     - -0.008
-   * - ``u_pair1``
-     - ``psum``
-     - 6.668
-     - 6.656
-     - 0.012
-     - -0.010
-     - -0.006
-   * - ``u_pair1``
-     - chain out
-     - 5.682
-     - 6.188
-     - -0.506
-     - -0.093
-     - -0.024
-   * - ``u_pair1``
-     - scan
-     - 2.602
-     - 2.592
-     - 0.010
-     - -0.011
-     - -0.007
-   * - ``u_pair2``
-     - ``cmd_in``
-     - 5.682
-     - 6.188
-     - -0.506
-     - -0.093
-     - -0.024
-   * - ``u_pair2``
-     - ``err_in``
-     - 6.826
-     - 6.922
-     - -0.096
-     - -0.021
-     - -0.001
-   * - ``u_pair2``
-     - ``psum``
-     - 6.366
-     - 6.359
-     - 0.007
-     - -0.003
-     - -0.003
-   * - ``u_pair2``
-     - chain out
-     - 5.620
-     - 6.096
-     - -0.476
-     - -0.122
-     - -0.041
-   * - ``u_pair2``
-     - scan
-     - 2.431
-     - 2.426
-     - 0.005
-     - 0.001
-     - 0.002
-   * - ``u_pair3``
-     - ``cmd_in``
-     - 5.620
-     - 6.096
-     - -0.476
-     - -0.122
-     - -0.041
-   * - ``u_pair3``
-     - ``err_in``
-     - 6.768
-     - 6.839
-     - -0.071
-     - -0.051
-     - -0.018
-   * - ``u_pair3``
-     - ``psum``
-     - 6.090
-     - 6.116
+     - 6.815
+     - 6.968
+     - -0.153
+     - -0.086
      - -0.026
-     - 0.026
-     - 0.010
+   * - ``u_pair0``
+     - ``err_in``
+     - 7.620
+     - 7.616
+     - 0.004
+     - -0.053
+     - -0.016
+   * - ``u_pair0``
+     - ``psum``
+     - 5.803
+     - 5.828
+     - -0.025
+     - 0.022
+     - 0.007
+   * - ``u_pair0``
+     - chain out
+     - 5.638
+     - 6.152
+     - -0.514
+     - -0.091
+     - -0.026
+   * - ``u_pair0``
+     - scan
+     - 3.272
+     - 3.297
+     - -0.025
+     - -0.058
+     - -0.026
+   * - ``u_pair1``
+     - ``cmd_in``
+     - 5.638
+     - 6.152
+     - -0.514
+     - -0.091
+     - -0.026
+   * - ``u_pair1``
+     - ``err_in``
+     - 6.782
+     - 6.887
+     - -0.105
+     - -0.019
+     - -0.004
+   * - ``u_pair1``
+     - ``psum``
+     - 6.591
+     - 6.612
+     - -0.021
+     - 0.019
+     - 0.003
+   * - ``u_pair1``
+     - chain out
+     - 5.616
+     - 6.130
+     - -0.514
+     - -0.092
+     - -0.028
+   * - ``u_pair1``
+     - scan
+     - 2.627
+     - 2.651
+     - -0.024
+     - -0.046
+     - -0.018
+   * - ``u_pair2``
+     - ``cmd_in``
+     - 5.616
+     - 6.130
+     - -0.514
+     - -0.092
+     - -0.028
+   * - ``u_pair2``
+     - ``err_in``
+     - 6.759
+     - 6.864
+     - -0.105
+     - -0.020
+     - -0.005
+   * - ``u_pair2``
+     - ``psum``
+     - 6.338
+     - 6.359
+     - -0.021
+     - 0.023
+     - 0.006
+   * - ``u_pair2``
+     - chain out
+     - 5.468
+     - 5.978
+     - -0.510
+     - -0.092
+     - -0.027
+   * - ``u_pair2``
+     - scan
+     - 2.250
+     - 2.274
+     - -0.024
+     - -0.037
+     - -0.013
+   * - ``u_pair3``
+     - ``cmd_in``
+     - 5.468
+     - 5.978
+     - -0.510
+     - -0.092
+     - -0.027
+   * - ``u_pair3``
+     - ``err_in``
+     - 6.616
+     - 6.721
+     - -0.105
+     - -0.020
+     - -0.004
+   * - ``u_pair3``
+     - ``psum``
+     - 5.978
+     - 5.997
+     - -0.019
+     - 0.023
+     - 0.006
    * - ``u_pair3``
      - scan
-     - 2.222
-     - 2.251
-     - -0.029
-     - -0.043
-     - -0.017
+     - 2.344
+     - 2.368
+     - -0.024
+     - -0.039
+     - -0.014
 
-Every row lies within the tolerance. The most optimistic is the partial-sum
-hold of ``u_pair3`` at the slow corner, 0.026 ns, because the
-clock-to-output arcs are taken at the middle of the clock pin's range and
-``u_pair3``'s clock pin sees the fastest edge. The model is pessimistic by
-up to 0.506 ns on the chain paths into ``u_pair1`` to ``u_pair3``, whose
-command inputs are characterized at the slowest transition that any of
-them sees, with 10% added (1.56 ns at the slow corner). The check still fails on route-9,
-because the top presents 0.136 ns at ``u_pair0/core_clk`` against the
-0.125 ns of the views (Known limits). Flat timing remains the sign-off for
+Every row lies within the tolerance, and the top's transitions at every
+partition pin lie within the views' range. The most optimistic rows are
+the partial-sum holds of ``u_pair2`` and ``u_pair3`` at the slow corner,
+0.023 ns, because the clock-to-output arcs are taken at the middle of the
+clock pin's range (0.083 ns at the slow corner) while every clock pin sees
+about 0.05 ns. The model is pessimistic by up to 0.514 ns on the chain
+paths into ``u_pair1`` to ``u_pair3``, whose command inputs are
+characterized at the slowest transition that any of them sees, with 10%
+added (1.56 ns at the slow corner). Flat timing remains the sign-off for
 paths across the hierarchy.
 
 The model contains only the timing seen at the pins: setup and hold at the
@@ -633,28 +634,25 @@ Known limits
    :header-rows: 1
 
    * - Limit
-     - Figure (route-9)
-   * - The top is not signed off. Sign-off of ``elias_acs`` fails on two
-       pins of its electrical check and on the record of its figures,
-       which has since been updated, and its mutant bar is open on a fault
-       of the sign-off command. ``acs_pair`` gives SIGNOFF PASS.
-     - ``u_pair0/core_clk`` 0.136 ns against 0.125; ``u_msg_mem`` read data
-       pin 64.67 fF against 64; 24 of 30 mutants against a bar of 26
-   * - The transition at ``u_pair0``'s clock pin, set by the top's clock
-       trunk, lies above the range that the partition's views were made
-       with, so the model check fails.
-     - 0.136 ns at slow, 0.083 typical, 0.052 fast
+     - Figure (release 1.1)
+   * - The top is not signed off. Sign-off of ``elias_acs`` gives SIGNOFF
+       OPEN on its mutant bar alone, which rests on a fault of the
+       sign-off command (its proofs stop at a CPU limit that its patience
+       setting does not raise), and so it fails its release bars.
+       ``acs_pair`` gives SIGNOFF PASS and passes its release bars.
+     - 24 of 30 mutants caught against a bar of 26; every top output of
+       the eight survivors equals the unmutated design's over 480 runs of
+       the bench (a simulation, not a proof)
+   * - The timing model is pessimistic on the chain inputs, which are
+       characterized at the slowest transition that any instance sees.
+     - up to 0.514 ns of setup, slow corner
    * - The antenna gate and diffusion areas of the partition's pins carry
        no layer, so a diode or driver that a pin reaches only through
        Metal4 or Metal5 is counted at Metal3 as well.
      - 18 inputs and 55 outputs
    * - The top's cell count is about twice its estimate of 15,000.
-     - 30,696 after synthesis, 32,847 placed
+     - 30,696 after synthesis, 32,858 placed
    * - Density was not checked, no metal fill is inserted, and the kit's
        extra DRC rules are left out of the top's sign-off.
      - left to the chip; route-8 ran three of the six extra decks with no
        marker
-   * - Release 1.1 (a build from a clean checkout with the release bars)
-       has not been made. The figures here come from route-9, built in a
-       working build folder.
-     - runs/route-7.rst

@@ -234,3 +234,42 @@ table.
      - 32,847
      - 652,025
      - Partition views of each corner, antenna values and a bounded model (routes 7 to 9)
+   * - route-10
+     - ``elias_acs``
+     - 64d1a10
+     - GDS after the repair stage, SIGNOFF FAIL on a pending row whose check passed (electrical), mutants open
+     - 0
+     - 0
+     - +1.294
+     - +0.046
+     - 0
+     - 0
+     - 32,858
+     - 652,025
+     - Release 1.1 run (route-10)
+   * - release-1.1
+     - ``acs_pair``
+     - 64d1a10
+     - GDS from a fresh clone, SIGNOFF PASS, release bars pass
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - Release 1.1 run (route-10)
+   * - release-1.1
+     - ``elias_acs``
+     - 64d1a10
+     - GDS from a fresh clone, SIGNOFF OPEN (mutants), release bars fail on mutants
+     - 0
+     - 0
+     - +1.294
+     - +0.046
+     - 0
+     - 0
+     - 32,858
+     - 652,025
+     - Release 1.1 run (route-10)

@@ -11,36 +11,35 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition `acs_pair` gives SIGNOFF PASS and passed its release bars in
-release 1.0. The top `elias_acs` gives SIGNOFF FAIL in the latest run
-(route-9) on two pins of its electrical check, and on the record of its
-figures, which has since been updated. Its mutant bar is open on a fault
-of the `signoff` command, whose proofs stop at a CPU limit that its
-patience setting does not raise; the project's output comparison stands
-in. Routing, DRC, LVS and antennas of the top are clean, flat timing closes
-across both levels, and idle power, loop latency, scan shift, the
-four-state check and the layout checks pass. Release 1.1 has not been made.
+The design is **not signed off**. Both levels are routed to GDS and were
+built for release 1.1 from a fresh clone with an empty build folder. The
+partition `acs_pair` gives SIGNOFF PASS and passes its release bars. The
+top `elias_acs` gives SIGNOFF OPEN: every check passes except its mutant
+bar, which is open on a fault of the `signoff` command, whose proofs stop
+at a CPU limit that its patience setting does not raise. The project's
+output comparison stands in. Flat timing closes across both levels, and
+idle power, loop latency, scan shift, the four-state check, the model
+check and the layout checks pass.
 
 ## Targets and results
 
-Figures are from run route-9 (runs/route-7.rst): the flow of commit
-077c132, signed off at commit 21a965f, with the RTL of commit 64d1a10. Its
-partition was rebuilt from an empty build folder with the netlist and
-layout of route-2. Sign-off excerpts are in runs/route-9/.
+Figures are from release 1.1 (runs/release-1.1.rst): a fresh clone of
+commit 79728d9 with an empty build folder, RTL of commit 64d1a10. Its
+partition was rebuilt with the netlist and layout of route-2. Sign-off
+excerpts are in runs/release-1.1/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks (`--release` passed in release 1.0, same layout) | runs/route-9/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | FAIL: `electrical` (2 pins), `record` (figures moved, since recorded); `mutants` open (tool) | runs/route-9/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.150 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.050 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.050 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/route-9/buses.txt |
-| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.026 ns at most); FAIL on the transition at `u_pair0/core_clk` (0.136 ns against 0.125) | `scripts/model_check.sh`, runs/route-9/model_check.txt |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | runs/release-1.1/acs_pair_signoff.txt |
+| `elias_acs` sign-off | SIGNOFF PASS | OPEN, 30 checks pass; `mutants` open (tool); `--release` fails on it alone | runs/release-1.1/elias_acs_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.294 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.046 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/release-1.1/buses.txt |
+| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/release-1.1/model_check.txt |
 | loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh` |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.5% (1.108 of 17.045 mW), final layouts | `scripts/idle_power.sh`, runs/route-9/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.064% | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.7% (1.152 of 17.089 mW), final layouts | `scripts/idle_power.sh`, runs/release-1.1/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.077% | signoff |
 | DRC, LVS, routing, antennas | clean | clean at both levels; the top judges the partitions' pins by their antenna values | signoff |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
@@ -48,7 +47,7 @@ layout of route-2. Sign-off excerpts are in runs/route-9/.
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,847 placed (specification, RTL, gives the causes) | signoff |
+| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,858 placed (specification, RTL, gives the causes) | signoff |
 | scan chains | every chain shifts | 2 partition and 15 top chains pass; longest 641 flops | `scripts/scan_shift.sh` |
 | partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout` |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
@@ -59,43 +58,36 @@ Closed: specification, interface, integration notes, bus plan and review
 table (doc/); the bit-exact reference model and stimulus generator; the RTL
 of both levels at full size, with a root clock gate for every top unit; the
 top's bench and the partition's own port-level bench, which is its main
-bench; the flow of both levels to GDS with a scripted core_clk trunk and a
-TopMetal2 track with fixed repeaters for every net that crosses a
-partition; partition views written from sign-off's extraction of each
-corner under the transitions that the top presents, with antenna values in
-the abstract, read alike by the top's flow, its sign-off and the hand-off;
-routing, DRC, LVS and antennas of both levels; the partition's sign-off;
-the project's own scripts for scan shift, loop latency (RTL and
-netlists), idle power, flat timing with bus slack by bus, the mutant
-output comparison, the floorplan, layout and partial-sum layer checks;
-hand-off views (`make handoff`, which fails on an abstract without antenna
-values); CI (11 steps in 11:32 on a clean clone of 3616bc6 with an empty
-HOME).
+bench; the flow of both levels to GDS with a scripted core_clk trunk that
+gives every partition clock pin a buffer of its own, and a TopMetal2 track
+with fixed repeaters for every net that crosses a partition; partition
+views written from sign-off's extraction of each corner under the
+transitions that the top presents, with antenna values in the abstract,
+read alike by the top's flow, its sign-off and the hand-off; routing, DRC,
+LVS, antennas and electrical checks of both levels; the partition's
+sign-off and release bars; the project's own scripts for scan shift, loop
+latency (RTL and netlists), idle power, flat timing with bus slack by bus,
+the model check, the mutant output comparison, the floorplan, layout and
+partial-sum layer checks; hand-off views (`make handoff`, which fails on an
+abstract without antenna values); CI.
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
 
-Open, each listed in signoff/pending:
+Open, listed in signoff/pending:
 
-- `elias_acs:electrical`: the transition at `u_pair0/core_clk` is 0.136 ns
-  at the slow corner against the partition view's limit of 0.125 ns, set
-  by the top's clock trunk, which no repair touches; and a read data pin
-  of `u_msg_mem` drives 64.67 fF against 64 fF after the repair stage's
-  own route. First attempt.
-- `model_check`: every row lies within 30 ps, but the same clock pin's
-  transition is above the range that the views were made with. First
-  attempt.
 - `elias_acs:mutants` (a fault of the command): 24 of 30 caught against a
   bar of 26. The proof of each survivor stops at 20 s of CPU, and
-  `patience = 4` left that limit unchanged (runs/route-7.rst). In its
-  place `scripts/mutant_compare.sh` shows every top output of each
-  survivor equal to the unmutated design's in every cycle of the bench's
-  runs from five start states. That is a simulation, not a proof; the
-  specification (Verification) gives the reason in the RTL for each.
+  `patience = 4` left that limit unchanged, with signoff 1.6d as before
+  (runs/route-7.rst, runs/release-1.1.rst). In its place
+  `scripts/mutant_compare.sh` shows every top output of each survivor
+  equal to the unmutated design's in every cycle of the bench's runs from
+  five start states. That is a simulation, not a proof; the specification
+  (Verification) gives the reason in the RTL for each.
 
 Other known limits:
 
-- The model is pessimistic by up to 0.5 ns on the chain paths into
+- The model is pessimistic by up to 0.514 ns on the chain paths into
   `u_pair1` to `u_pair3`, whose inputs are characterized at the slowest
   transition that any instance sees.
 - The antenna gate and diffusion areas of the partition's pins carry no
@@ -105,25 +97,25 @@ Other known limits:
   density is inserted beyond the flow's own. The kit's extra DRC rules are
   left out of the top's sign-off, as at a release of its size; route-8 ran
   three of the six decks with no marker.
+- The mutant runs start from all ones, not from random states.
 
 ## Releases
 
 A clone of the repository carries no tags, so each release is named by its
 commit; the tag is only a convenience.
 
-Release 1.0 is commit f81932c (tag `v1.0`), with its record in
-runs/release-1.0.rst. A clean checkout of eb7eb59 built both levels, and
-`make signoff`, `signoff run --release` at both levels, `make handoff` and
-the model check ran on that build at f81932c, which changes no input of a
-build stage. `acs_pair` gave SIGNOFF PASS and passed `--release`;
-`elias_acs` gave SIGNOFF OPEN and failed `--release` on the mutant bar
-alone. Its partition views carried the flow's nominal parasitics at every
-corner, and its timing model was up to 0.358 ns optimistic.
+Release 1.1 is commit 79728d9 (tag `v1.1`), with its record in
+runs/release-1.1.rst. A fresh clone of that commit with an empty build
+folder ran `make signoff` in one go, then `signoff run --release` at both
+levels and `make handoff`. `acs_pair` gave SIGNOFF PASS and passed
+`--release`; `elias_acs` gave SIGNOFF OPEN and failed `--release` on the
+mutant bar alone. Against release 1.0 the top now uses one set of
+per-corner partition views in its flow, sign-off and hand-off, judges the
+antennas of every partition pin, has a timing model within 30 ps of flat
+timing, and gives each partition clock pin its own trunk buffer.
 
-Release 1.1 has not been made. It needs the two misses above closed, then
-a fresh clone of the release commit with an empty build folder, `make
-signoff` in one go, `signoff run --release` at both levels and `make
-handoff` at that same commit.
+Release 1.0 is commit f81932c (tag `v1.0`), with its record in
+runs/release-1.0.rst.
 
 ## Hand-off views
 
@@ -140,7 +132,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-The files of the latest run (route-9) were built in a working build folder; release 1.0's came from a clean checkout (runs/release-1.0.rst).
+The files of release 1.1 were built from a fresh clone of its commit (runs/release-1.1.rst).
 
 ## Tools
 
@@ -157,6 +149,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make route` | both levels to GDS, with the partition's views and the top's hold repair |
 | `make signoff` | `make route`, then signoff at both levels, the project's own checks, the hand-off and the model check (scripts/signoff.sh); about an hour after the route, outside CI |
 | `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff |
+| `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
 | `scripts/model_check.sh` | the partition's timing model against flat timing, by port group and instance, and the transitions at its pins against the views' range |
