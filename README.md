@@ -69,7 +69,8 @@ sign-off and release bars; the project's own scripts for scan shift, loop
 latency (RTL and netlists), idle power, flat timing with bus slack by bus,
 the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
-abstract without antenna values); CI.
+abstract without antenna values); CI (11 steps in 8:54 on a clean
+clone of d6411ae with an empty HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
