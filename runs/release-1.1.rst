@@ -98,8 +98,9 @@ netlists and DEF files of both levels, the partition's views and the top's
 placed and clock-tree databases are byte for byte those of route-10 in the
 working build. ``signoff run --release`` of both levels and ``make
 handoff`` followed on the same build at the same commit. The clone has no
-copy of the locked limits beside it, so ``lock`` is not applicable there;
-the working build's runs passed it (``LOCK PASS``, 2 of 2 files).
+copy of the locked limits beside it, so ``lock`` is not applicable there
+and its line is left out of the excerpts; the working build's runs passed
+it (``LOCK PASS``, 2 of 2 files).
 
 Verdicts (runs/release-1.1/)::
 
