@@ -17,7 +17,7 @@ FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tc
 PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
 TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
 
-.PHONY: all synth place route views check-floorplan check-layout bus-report signoff handoff ci-place signoff-early FORCE
+.PHONY: all synth place route views eco check-floorplan check-layout bus-report signoff handoff ci-place signoff-early FORCE
 all: place check-floorplan
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -101,10 +101,39 @@ $(eval $(call stage,top-eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gd
 	  ECO_ROUTE_DRC=$(BUILD)/reports/ihp-sg13g2/elias_acs/base/5_route_drc.rpt ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=0.05 ECO_CAP_MARGIN=0.9 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 ECO_BUFFER_CELL=sg13g2_buf_4 && \
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
+# Release 1.2 changes the function of the routed top by an ECO. The frozen
+# design above still builds release 1.1. The change to its RTL, model,
+# testbench and cases is one patch, applied to a copy, and the copy's RTL is
+# synthesized with the top's own settings in a variant of its own.
+ECO_TREE = build/eco/rejects
+REJECTS_RESULTS = $(BUILD)/results/ihp-sg13g2/elias_acs/rejects
+$(eval $(call stage,rejects-source,eco/rejects.patch $(RTL) $(shell find model tb tests -type f | sort),,\
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE) && cp -r rtl model tb tests $(ECO_TREE)/ && \
+	patch -s -p1 -d $(ECO_TREE) < eco/rejects.patch && \
+	sed 's|^rtl/|$(ECO_TREE)/rtl/|' $(ECO_TREE)/rtl/files.f > $(ECO_TREE)/files.f))
+$(eval $(call stage,rejects-synth,$(ECO_TREE)/files.f $(ECO_TREE)/rtl/*/*.sv $(TOP_SETTINGS) flow/scripts/synth.tcl,$(STAMPS)/rejects-source.done,\
+	$(TOP) FLOW_VARIANT=rejects FILE_LIST=$(ECO_TREE)/files.f do-yosys-canonicalize do-yosys))
+
+# The ECO starts from release 1.1's routed top after its hold repair. The
+# registers that the patch changes are named, and synthesis had merged the
+# equal registers bit_phase and sample_phase under the other name this time.
+REJECTS_START_SPEF = build/signoff-top-start
+REJECTS_REGISTERS = u_redetector.u_writer.rejected[*] $(foreach bit,8 9 10 11 12 13,u_redetector.u_writer.push_data[$(bit)])
+$(eval $(call stage,rejects-eco,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(REJECTS_RESULTS)/1_2_yosys.v $(TOP_LATE) flow/scripts/eco_function.tcl,$(STAMPS)/top-eco.done $(STAMPS)/rejects-synth.done,\
+	signoff run signoff/elias_acs.toml --only parasitics --out $(REJECTS_START_SPEF) -j $(ROUTE_CORES) && \
+	cp $(ECO_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_start.odb && cp $(ECO_RESULTS)/6_final.sdc $(REJECTS_RESULTS)/6_start.sdc && \
+	$(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=6_rejects \
+	  ECO_NETLIST=$(REJECTS_RESULTS)/1_2_yosys.v ECO_PREFIX=eco_rejects_ "ECO_REGISTERS=$(REJECTS_REGISTERS)" \
+	  "ECO_ALIASES=u_redetector.sample_phase u_redetector.bit_phase" "ECO_SCAN_OUTPUTS=scan_out[1] scan_out[2] scan_out[11] scan_out[12] scan_out[13] scan_out[14]" \
+	  ECO_FANOUT_LIMIT=8 "ECO_DISPLACEMENT=1000 200" ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 \
+	  ECO_SPEF_SLOW=$(REJECTS_START_SPEF)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(REJECTS_START_SPEF)/parasitics/fast_1p32V_m40C.spef && \
+	$(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
+
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done
 place: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 route: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
 views: $(STAMPS)/pair-views.done
+eco: $(STAMPS)/rejects-eco.done
 
 check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -114,26 +143,27 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 
 # floorplan targets measured again on the routed layouts, and the layers of
 # the partial sums; every check runs even when an earlier one fails
-check-layout: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
+check-layout: $(STAMPS)/pair-final.done $(STAMPS)/rejects-eco.done
 	status=0; \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
 	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
-	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	  CHECK_ODB=$(REJECTS_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_psum_layers.tcl RUN_LOG_NAME_STEM=check_psum_layers \
-	  CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	  CHECK_ODB=$(REJECTS_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # routed length, layers, repeaters and registers of every bus between the
 # top and its partitions, for the bus plan
-bus-report: $(STAMPS)/top-eco.done
-	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/report_buses.py RUN_LOG_NAME_STEM=report_buses \
-	  BUS_ODB=$(ECO_RESULTS)/6_final.odb BUS_REPORT=build/bus_lengths.txt
+bus-report: $(STAMPS)/rejects-eco.done
+	$(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/report_buses.py RUN_LOG_NAME_STEM=report_buses \
+	  BUS_ODB=$(REJECTS_RESULTS)/6_final.odb BUS_REPORT=build/bus_lengths.txt
 	cat build/bus_lengths.txt
 
-# both levels to GDS, the partition's views, sign-off and the own checks;
-# this takes hours and runs outside continuous integration
-signoff: route views
+# both levels to GDS, the partition's views, release 1.1's top and the ECO on
+# it, sign-off and the own checks; this takes hours and runs outside
+# continuous integration
+signoff: route views eco
 	scripts/signoff.sh
 
 # hand-off: layouts, abstracts, timing views by corner, netlists, parasitics
@@ -148,29 +178,29 @@ HANDOFF_FILES = acs_pair.gds elias_acs.gds acs_pair.lef elias_acs.lef acs_pair.v
   $(foreach level,acs_pair elias_acs,\
     $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef) \
     $(foreach mode,func shift,$(level)_$(mode).sdc))
-handoff: $(STAMPS)/pair-views.done $(STAMPS)/top-eco.done
+handoff: $(STAMPS)/pair-views.done $(STAMPS)/rejects-eco.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	cp $(PAIR_RESULTS)/6_final.gds $(HANDOFF)/acs_pair.gds
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
+	cp $(REJECTS_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
 	cp $(VIEWS)/acs_pair.lef $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_typ.lib $(VIEWS)/acs_pair_fast.lib $(HANDOFF)/
 	cp $(PAIR_EXTRACTION)/layout/final.v $(HANDOFF)/acs_pair.v
 	for corner in $(CORNER_RC); do \
 	  cp $(PAIR_EXTRACTION)/parasitics/$${corner#*:}.spef $(HANDOFF)/acs_pair_$${corner%:*}.spef || exit 1; \
 	done
-	signoff run signoff/elias_acs.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
+	signoff run signoff/elias_acs_rejects.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
 	cp $(HANDOFF_WORK)/elias_acs/layout/final.v $(HANDOFF)/elias_acs.v
 	for corner in $(CORNER_RC); do \
 	  cp $(HANDOFF_WORK)/elias_acs/parasitics/$${corner#*:}.spef $(HANDOFF)/elias_acs_$${corner%:*}.spef || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$corner CORNERS=$$corner \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_$$corner.spef > /dev/null || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_slow.spef VIEW_MODE=$$mode > /dev/null && \
-	  $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_slow.spef VIEW_MODE=$$mode > /dev/null || exit 1; \
 	done
