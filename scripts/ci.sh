@@ -48,6 +48,14 @@ step signoff-pair verdict signoff/acs_pair.toml build/ci/signoff-pair \
 step signoff-top verdict signoff/elias_acs.toml build/ci/signoff-top \
   --only lock,design,bench,coverage,mutants -j $signoff_top_cores &
 
+# release 1.2's change, applied to a copy: its sign-off bench and both builds
+# of its own regression
+(
+  step signoff-rejects eval "make NUM_CORES=1 build/flow/stamps/rejects-source.done && \
+    verdict signoff/elias_acs_rejects.toml build/ci/signoff-rejects --only lock,design,bench -j 2"
+  step bench-rejects eval "build/eco/rejects/tb/regress.sh 2 && build/eco/rejects/tb/regress.sh 1"
+) &
+
 # the one-multiplier build, and the largest configuration of both builds,
 # one after the other so that a single bench compiles at a time
 (
@@ -85,8 +93,8 @@ passed=0
 failed=0
 failures=""
 echo
-for name in model signoff-pair signoff-top bench-m1 bench-m2 place-pair floorplan-pair views-pair \
-    synth-top early-pair early-top; do
+for name in model signoff-pair signoff-top signoff-rejects bench-rejects bench-m1 bench-m2 place-pair \
+    floorplan-pair views-pair synth-top early-pair early-top; do
   if [ ! -f build/ci/$name.result ]; then
     echo "FAIL  $name (no result)"
   else

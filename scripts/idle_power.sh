@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: scripts/idle_power.sh [limit_percent]
 # netlists, parasitics and windows can be replaced with PAIR_NETLIST, TOP_NETLIST,
-# PAIR_SPEF, TOP_SPEF (empty for none), PAIR_LIB, LOAD_WINDOW and IDLE_WINDOW ("start end" in ns)
+# PAIR_SPEF, TOP_SPEF (empty for none), PAIR_LIB, LOAD_WINDOW and IDLE_WINDOW ("start end" in ns),
+# the testbench folder tb with POWER_BENCH and its cases with POWER_CASES
 cd "$(dirname "$0")/.."
 
 fail() {
@@ -21,6 +22,8 @@ top_netlist=${TOP_NETLIST:-$results/elias_acs/eco/6_final.v}
 pair_spef=${PAIR_SPEF-$results/acs_pair/base/6_final.spef}
 top_spef=${TOP_SPEF-$results/elias_acs/eco/6_final.spef}
 pair_lib=${PAIR_LIB-build/flow/views/acs_pair_typ.lib}
+bench=${POWER_BENCH:-tb}
+cases=${POWER_CASES:-}
 work=${POWER_DIR:-build/power/run}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -29,9 +32,11 @@ stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 for tool in yosys verilator sta; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$pair_netlist" "$top_netlist" "$stdcell_lib" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"; do
+for file in "$pair_netlist" "$top_netlist" "$stdcell_lib" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  $bench/elias_acs_tb.sv $bench/power_dump.sv $bench/models/sg13g2_slgcp_1.v; do
   [ -f "$file" ] || fail "$file not found"
 done
+[ -z "$cases" ] || [ -d "$cases/workload" ] || fail "$cases/workload not found"
 # parasitics are used once the routed level has them
 for spef in pair_spef top_spef; do
   eval "file=\$$spef"
@@ -59,9 +64,9 @@ update $work/cells.v
 # stops Verilator with an internal error in the forked tasks. The top netlist
 # is renamed and placed under the stand-in of tb/power_dump.sv, and kept as a
 # scope of its own, so that its nets are still traced.
-cat > $work/bench.vlt.new << 'EOF'
-`verilator_config
-tracing_off -file "tb/elias_acs_tb.sv"
+cat > $work/bench.vlt.new << EOF
+\`verilator_config
+tracing_off -file "$bench/elias_acs_tb.sv"
 no_inline -module "elias_acs_netlist"
 EOF
 update $work/bench.vlt
@@ -71,14 +76,15 @@ sed -E 's/^module elias_acs([ (])/module elias_acs_netlist\1/' $top_netlist > $w
 update $work/elias_acs_netlist.v
 
 # gate-level bench
-sources="$work/bench.vlt $work/cells.v tb/models/sg13g2_slgcp_1.v \
+sources="$work/bench.vlt $work/cells.v $bench/models/sg13g2_slgcp_1.v \
   $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $pair_netlist $work/elias_acs_netlist.v \
-  tb/elias_acs_tb.sv tb/power_dump.sv"
+  $bench/elias_acs_tb.sv $bench/power_dump.sv"
 binary=$work/sim/elias_acs_power
+record="$sources${cases:+ +cases=$cases}"
 stale=yes
-if [ -x $binary ] && [ "$(cat $work/sim/sources 2>/dev/null)" = "$sources" ]; then
+if [ -x $binary ] && [ "$(cat $work/sim/sources 2>/dev/null)" = "$record" ]; then
   stale=$(find $sources -newer $binary | head -1)
 fi
 if [ -n "$stale" ]; then
@@ -86,13 +92,13 @@ if [ -n "$stale" ]; then
   verilator --binary --timing -j 4 -Wno-fatal --trace-saif --trace-underscore \
     --top-module elias_acs_tb --timescale 1ns/1ps -Mdir $work/sim -o elias_acs_power \
     +define+FUNCTIONAL $sources > $work/build.log 2>&1 || fail "gate-level build: see $work/build.log"
-  echo "$sources" > $work/sim/sources
+  echo "$record" > $work/sim/sources
 fi
 build_time=$(date +%s)
 echo "gate-level bench built in $((build_time - start_time)) s"
 
 # whole workload, which gives the windows
-plusargs="+test=workload +seed=4 +period_ns=10"
+plusargs="+test=workload +seed=4 +period_ns=10${cases:+ +cases=$cases}"
 if [ ! -f $work/workload.log.done ]; then
   $binary $plusargs > $work/workload.log 2>&1
   grep -q "^BENCH PASS" $work/workload.log || fail "workload on the netlists: no BENCH PASS in $work/workload.log"

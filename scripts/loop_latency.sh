@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/loop_latency.sh [--mults 1|2] [--build rtl|netlist|both] [--test NAME] [--seed N] [--extra-stage]
-# LOOP_DIR replaces build/loop, LOOP_PAIR_NETLIST and LOOP_TOP_NETLIST the final netlists
+# LOOP_DIR replaces build/loop, LOOP_PAIR_NETLIST and LOOP_TOP_NETLIST the final netlists,
+# LOOP_RTL_LIST rtl/files.f, LOOP_BENCH the testbench folder tb and LOOP_CASES tests/cases
 set -u
 cd "$(dirname "$0")/.."
 
@@ -50,26 +51,29 @@ mkdir -p $folder || fail "cannot create $folder"
 command -v verilator > /dev/null || fail "verilator not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+testbench=${LOOP_BENCH:-tb}
 models="$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-tb/models/sg13g2_slgcp_1.v"
-bench="tb/elias_acs_tb.sv
-tb/loop_monitor.sv"
-rtl=$(cat rtl/files.f) || fail "rtl/files.f missing"
+$testbench/models/sg13g2_slgcp_1.v"
+bench="$testbench/elias_acs_tb.sv
+$testbench/loop_monitor.sv"
+rtl_list=${LOOP_RTL_LIST:-rtl/files.f}
+rtl=$(cat $rtl_list) || fail "$rtl_list missing"
 for file in $rtl $models $bench; do
   [ -f "$file" ] || fail "$file missing"
 done
-[ -d tests/cases/$test_name ] || fail "tests/cases/$test_name missing"
+cases=${LOOP_CASES:-tests/cases}
+[ -d $cases/$test_name ] || fail "$cases/$test_name missing"
 
 # one simulation; the bench reads its cases relative to the checkout
 simulate() {
   local binary=$1
   local log=$2
   local start=$SECONDS
-  timeout 3600 $binary +test=$test_name +seed=$seed +mults=$mults +period_ns=10 > $log 2>&1
+  timeout 3600 $binary +test=$test_name +seed=$seed +mults=$mults +period_ns=10${LOOP_CASES:+ +cases=$LOOP_CASES} > $log 2>&1
   local status=$?
   echo "simulation of $test_name: $((SECONDS - start)) s, exit $status"
   grep -E '^(u_pair[0-3]  |LOOP FAIL|loop monitor|BENCH)' $log
@@ -93,6 +97,8 @@ if [ $run_rtl = yes ]; then
   # The register sits on the chain between u_pair1 and u_pair2, so u_pair3
   # receives the error one cycle late as well.
   if [ $extra_stage = yes ]; then
+    top_rtl=$(echo "$rtl" | grep '/top/elias_acs\.sv$')
+    [ -f "$top_rtl" ] || fail "$rtl_list has no single top/elias_acs.sv"
     patched=$rtl_folder/elias_acs.sv
     awk '
       /^  acs_pair u_pair2 \(/ {
@@ -117,9 +123,9 @@ if [ $run_rtl = yes ]; then
         sub(/\.err_in_i      \(err_i\[2\]\)/, ".err_in_i      (err_late_i)")
         sub(/\.err_in_q      \(err_q\[2\]\)/, ".err_in_q      (err_late_q)")
         print }
-    ' rtl/top/elias_acs.sv > $patched || fail "cannot write $patched"
+    ' $top_rtl > $patched || fail "cannot write $patched"
     [ "$(grep -c 'err_late_' $patched)" = 12 ] || fail "patch of elias_acs.sv did not apply"
-    sources=$(echo "$rtl" | sed "s|^rtl/top/elias_acs.sv\$|$patched|")
+    sources=$(echo "$rtl" | sed "s|^$top_rtl\$|$patched|")
     echo "patched copy $patched: one extra register on the error input of u_pair2"
   fi
 

@@ -1,6 +1,8 @@
 #!/bin/bash
 # the partition's timing model against flat timing, on the hand-off views
-# MODEL_CHECK_VIEWS replaces build/handoff, MODEL_CHECK_OUT build/model_check
+# MODEL_CHECK_VIEWS replaces build/handoff, MODEL_CHECK_OUT build/model_check, and
+# MODEL_CHECK_TOP names a sign-off run whose netlist and parasitics replace the
+# top's views
 cd "$(dirname "$0")/.."
 views=${MODEL_CHECK_VIEWS:-build/handoff}
 out=${MODEL_CHECK_OUT:-build/model_check}
@@ -8,6 +10,21 @@ tolerance=0.030
 mkdir -p $out
 rm -f $out/*.txt
 exec > >(tee $out/report.txt) 2>&1
+
+# the top from a sign-off run beside the partition's hand-off views
+if [ -n "${MODEL_CHECK_TOP:-}" ]; then
+  rm -rf $out/views
+  mkdir -p $out/views
+  for file in $views/acs_pair*; do
+    ln -s $(realpath $file) $out/views/
+  done
+  ln -s $(realpath -m $MODEL_CHECK_TOP/layout/final.v) $out/views/elias_acs.v
+  for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
+    ln -s $(realpath -m $MODEL_CHECK_TOP/parasitics/${corner#*:}.spef) $out/views/elias_acs_${corner%:*}.spef
+  done
+  views=$out/views
+  echo "top netlist and parasitics from $MODEL_CHECK_TOP"
+fi
 
 status=0
 for file in acs_pair.v elias_acs.v acs_pair_slow.lib acs_pair_fast.lib acs_pair_typ.lib \

@@ -1,7 +1,8 @@
 #!/bin/bash
-# usage: scripts/mutant_compare.sh [-m "N ..."] [-s "zeros ones 1 ..."] [-j JOBS] [-o DIR] RUN
-# RUN is the --out folder of a signoff mutants run. Exit 0 when every hash equals the
-# unmutated one, 1 when one differs, 2 when something cannot run.
+# usage: scripts/mutant_compare.sh [-m "N ..."] [-s "zeros ones 1 ..."] [-j JOBS] [-o DIR] [-d DESIGN] RUN
+# RUN is the --out folder of a signoff mutants run and DESIGN the design file of its
+# configuration (designs/elias_acs.json). Exit 0 when every hash equals the unmutated
+# one, 1 when one differs, 2 when something cannot run.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -10,6 +11,7 @@ mutants=
 starts="zeros ones 1 2 3"
 jobs=4
 work=build/mutant_compare
+design=designs/elias_acs.json
 cpu_limit=300
 while [ $# -gt 1 ]; do
   case $1 in
@@ -17,6 +19,7 @@ while [ $# -gt 1 ]; do
     -s) starts=$2; shift 2 ;;
     -j) jobs=$2; shift 2 ;;
     -o) work=$2; shift 2 ;;
+    -d) design=$2; shift 2 ;;
     *) break ;;
   esac
 done
@@ -70,7 +73,12 @@ for file in $(grep -o '[^ ]*\.s\?v\b' "$build_file"); do
     "$root"/*) [ "$file" -nt "$build_file" ] && fail "$file changed after the run, so its mutated.v is stale" ;;
   esac
 done
-grep -q -- "$root/tb/elias_acs_tb.sv" "$build_file" || fail "$build_file does not build tb/elias_acs_tb.sv"
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "cannot read the bench files of $design"
+[ -n "$bench_files" ] || fail "$design names no bench file"
+for file in $bench_files; do
+  grep -q -- "$root/$file" "$build_file" || fail "$build_file does not build $file"
+done
 
 select_net=$(grep -A1 '^ *signoff_select ' "$mutated" | grep -o '\.on([^)]*)' | sed 's/^\.on(\(.*\))$/\1/')
 [ -n "$select_net" ] || fail "no mutant selection in $mutated"
@@ -104,8 +112,8 @@ for command_file in "$bench"/*.log.cmd; do
   runs="$runs $name"
 done
 [ -n "$runs" ] || fail "no bench run in $bench"
-expected=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/elias_acs.json) \
-  || fail "cannot read the bench runs of designs/elias_acs.json"
+expected=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design") \
+  || fail "cannot read the bench runs of $design"
 [ $(echo $runs | wc -w) -eq "$expected" ] || fail "$(echo $runs | wc -w) runs in $bench, the design names $expected"
 
 # one simulation

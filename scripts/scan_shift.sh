@@ -2,7 +2,8 @@
 # usage: scripts/scan_shift.sh pair|top
 # SCAN_PAIR_NETLIST and SCAN_TOP_NETLIST override the final netlists (a .odb is
 # written out first), SCAN_SEED changes the pattern, and SCAN_BREAK=link[:CHAIN]
-# or enable[:CHAIN] runs on a copy with one chain broken
+# or enable[:CHAIN] runs on a copy with one chain broken; SCAN_BENCH replaces
+# the testbench folder tb and SCAN_DIR the work folder
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,7 +13,8 @@ pair_netlist=${SCAN_PAIR_NETLIST:-$results/acs_pair/base/6_final.v}
 top_netlist=${SCAN_TOP_NETLIST:-$results/elias_acs/eco/6_final.v}
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-work=build/scan/$level${SCAN_BREAK:+-broken}
+testbench=${SCAN_BENCH:-tb}
+work=${SCAN_DIR:-build/scan/$level${SCAN_BREAK:+-broken}}
 start=$SECONDS
 
 fail() {
@@ -48,7 +50,7 @@ models=()
 for macro in $macros; do
   models+=($sram/$macro.v)
 done
-for file in "${netlists[@]}" $liberty "${models[@]}" tb/models/sg13g2_slgcp_1.v tb/scan_shift_tb.sv; do
+for file in "${netlists[@]}" $liberty "${models[@]}" $testbench/models/sg13g2_slgcp_1.v $testbench/scan_shift_tb.sv; do
   [ -s $file ] || fail "$file is missing"
 done
 rm -rf $work
@@ -89,7 +91,7 @@ grep -v "^$module chain" $work/trace.log
 
 # shift simulation
 iverilog -g2012 -DFUNCTIONAL $define -s scan_shift_tb -I $work -o $work/scan_shift.vvp \
-  $work/cells.v tb/models/sg13g2_slgcp_1.v "${models[@]}" "${netlists[@]}" tb/scan_shift_tb.sv \
+  $work/cells.v $testbench/models/sg13g2_slgcp_1.v "${models[@]}" "${netlists[@]}" $testbench/scan_shift_tb.sv \
   > $work/compile.log 2>&1 || { tail -20 $work/compile.log; fail "iverilog could not build the bench"; }
 vvp -n $work/scan_shift.vvp +seed=${SCAN_SEED:-1} > $work/sim.log 2>&1
 sim_status=$?

@@ -1,6 +1,7 @@
 #!/bin/bash
-# sign-off of both levels from their routed layouts, then the project's own
-# checks; every step runs, and any failure fails the whole
+# sign-off of both levels, of release 1.1's top and of the ECO on it, then
+# the project's own checks on the ECO's top; every step runs, and any
+# failure fails the whole
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,27 +32,45 @@ verdict() {
 }
 
 # The top's LVS takes the partition as clean only once the partition's own
-# sign-off has passed, so the partition goes first. The top's sign-off and
-# the checks that read its outputs then run beside the checks that read the
+# sign-off has passed, so the partition goes first. Both tops' sign-offs and
+# the checks that read their outputs then run beside the checks that read the
 # flow's results alone.
 step signoff-acs_pair verdict signoff/acs_pair.toml build/signoff/acs_pair
 
 (
   step signoff-elias_acs verdict signoff/elias_acs.toml build/signoff/elias_acs
   step mutant-compare scripts/mutant_compare.sh -j 4 -o build/mutant_compare build/signoff/elias_acs
-  step flat-timing scripts/flat_timing.sh
 ) &
+
+# The ECO's top is simulated with the patched copy's RTL, testbench and
+# cases, because the frozen testbench expects zero in the new field of the
+# status header.
+rejects_signoff=build/signoff/elias_acs_rejects
+(
+  step signoff-elias_acs_rejects verdict signoff/elias_acs_rejects.toml $rejects_signoff
+  step mutant-compare-rejects scripts/mutant_compare.sh -j 4 -d designs/elias_acs_rejects.json \
+    -o build/mutant_compare_rejects $rejects_signoff
+  step flat-timing env FLAT_TOP=$rejects_signoff scripts/flat_timing.sh
+) &
+
+rejects_results=build/flow/results/ihp-sg13g2/elias_acs/rejects
+patched=build/eco/rejects
 (
   step layout make check-layout
   step scan-pair scripts/scan_shift.sh pair
-  step scan-top scripts/scan_shift.sh top
-  step loop-latency scripts/loop_latency.sh
-  step idle-power scripts/idle_power.sh
-  step reset-x tb/xcheck.sh
+  step scan-top env SCAN_TOP_NETLIST=$rejects_results/6_final.v SCAN_BENCH=$patched/tb \
+    scripts/scan_shift.sh top
+  step loop-latency env LOOP_TOP_NETLIST=$rejects_results/6_final.v LOOP_RTL_LIST=$patched/files.f \
+    LOOP_BENCH=$patched/tb LOOP_CASES=$patched/tests/cases scripts/loop_latency.sh
+  step idle-power env TOP_NETLIST=$rejects_results/6_final.v TOP_SPEF=$rejects_results/6_final.spef \
+    POWER_BENCH=$patched/tb POWER_CASES=$patched/tests/cases scripts/idle_power.sh
+  step reset-x env RTL_FILES="-f $patched/files.f" XCHECK_BENCH=$patched/tb tb/xcheck.sh
   step handoff make handoff
-  step model-check scripts/model_check.sh
 ) &
 wait
+
+# the partition's views come from the hand-off, the top's from its sign-off
+step model-check env MODEL_CHECK_TOP=$rejects_signoff scripts/model_check.sh
 
 verdicts=$(for result in $logs/*.result; do head -n 1 $result; done)
 passed=$(echo "$verdicts" | grep -c "^pass ")
@@ -59,4 +78,4 @@ failed=$(echo "$verdicts" | grep -c "^FAIL ")
 failures=$(echo "$verdicts" | awk '$1 == "FAIL" { printf " %s", $2 }')
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 12 ]
+[ $failed -eq 0 ] && [ $passed -eq 14 ]
