@@ -165,7 +165,7 @@ Each message is a header word followed by its payload words, with
    * - 14
      - phase: 0 even samples, 1 odd samples (0 for status)
    * - 13:8
-     - 0
+     - rejected frames (status from release 1.2, otherwise 0)
    * - 7:0
      - payload length in bytes (2 to 28 for AIS, 4 for status)
 
@@ -190,8 +190,18 @@ previous status message, each saturating at 255:
    * - 31:24
      - malformed sample events
 
+From release 1.2 the status header also counts rejected frames in bits 13:8,
+saturating at 63. A frame is rejected when a phase's HDLC receiver closes it
+at a flag with 32 or more frame bits and it is not valid, or discards it for
+exceeding 240 bits (Elias-ACS specification, Re-detector). Aborted frames,
+frames closed with fewer than 32 bits and frames cut by the end of a beam
+pass are not counted. Both phases of every source count. In release 1.1 the
+field is 0, and an AIS header holds 0 there in every release.
+
 The counts are cleared when a status message is written. A status message
-that does not fit is dropped, not counted, and leaves the counts running.
+that does not fit is dropped, not counted, and leaves the counts running, so
+the next status message that is written holds the rejected frames of both
+jobs.
 
 Order. Jobs end in the order in which their slots became complete. Within a
 job the messages of source 0 come first, then those of source 1 and so on,

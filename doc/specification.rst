@@ -270,6 +270,17 @@ exceeds 240 bits is discarded and the receiver hunts. The payload is the
 first L - 16 bits, packed least significant bit first into bytes. The last
 two bytes (the FCS) are the duplicate key with the payload length.
 
+From release 1.2 a closed frame of 32 bits or more that is not valid is
+rejected, and so is a frame that is discarded at its 241st bit. Each
+receiver signals a rejection in the cycle of the bit that closes or
+discards the frame. The two receivers take bits on alternate samples, so
+their rejections never fall in one cycle, but the count adds both. An
+abort, a close with fewer than 32 bits and the restart at the next beam
+pass reject nothing. A phase decodes 254 bits of a pass (samples 4 to 511),
+so a discard happens only when the opening flag starts at the first decoded
+bit and no bit is stuffed, and a valid frame of 240 bits does not fit in a
+pass with its flags.
+
 Messages
 ~~~~~~~~
 
@@ -284,6 +295,14 @@ key is not entered, so a later copy can still be written. The queue holds
 16 entries; once it is full, later messages of the job are written without
 the check. At the end of a job a status message is written, and the table is
 cleared.
+
+The status header carries the count of rejected frames from release 1.2.
+The writer keeps it in a 6-bit register (``rejected``) that saturates at 63.
+The header takes the register's value in the cycle in which the status
+message is decided to fit, and the register clears in that same cycle, so a
+rejection in that cycle counts towards the next status message. A status
+message waits until the job's passes have drained, so every rejection of a
+job's passes is counted before its status message.
 
 Sweep schedule and loop latency
 -------------------------------
@@ -893,3 +912,37 @@ that of the unmutated design in every cycle.
 Sign-off's proof of each survivor stops at its CPU limit of 20 s, which
 its patience setting does not raise, so the mutant bar of the top is open
 on a fault of the command (signoff/pending).
+
+Engineering changes
+-------------------
+
+A functional change to a delivered top is made as an ECO on its routed
+database, and the frozen release stays buildable. Release 1.2 is such a
+change on release 1.1: the rejected-frame count of the status header.
+
+* The frozen design's RTL, testbench, model, cases and flow stay as they
+  are, so ``make route`` still rebuilds release 1.1's databases. The change
+  to the RTL, the reference model and the testbench is one patch,
+  ``eco/rejects.patch``, which make applies to a copy in ``build/eco/rejects``.
+  The test case ``rejects`` (tests/cases) is read only by the patched bench.
+* The copy's RTL is synthesized with the top's own settings (flow variant
+  ``rejects``). ``flow/scripts/eco_function.tcl`` then works on release 1.1's
+  final top database, after its hold repair. The changed registers are
+  named in the Makefile (``rejected[5:0]`` and ``push_data[13:8]`` of the
+  writer). Their data cones are copied from the new netlist up to registers,
+  with synthesis buffers skipped. Registers are found by name, and one pair
+  that synthesis had merged under the other name is given as an alias.
+  Gates that then drive nothing are removed, with their antenna diodes.
+* The new cells start at the mean place of what they connect to and are
+  legalized into free rows, with every other cell locked. New registers are
+  scan flops on the engine clock's nearest leaves with spare fanout, on the
+  nearest reset and scan-enable nets, and are joined at the end of the
+  nearest top scan chain. Slew and fanout are repaired on the new nets with
+  the start cells held, timed with sign-off's parasitics of the start, and
+  only nets whose pins changed are routed again. Antennas are repaired and
+  the fill is placed again.
+* The ECO has its own sign-off configuration, ``signoff/elias_acs_rejects.toml``,
+  with the same locked limits. Its frozen table keeps ports, pins, pin order,
+  outline, placement and clock tree of the start, with the removed cells and
+  the new clock sinks listed, and its goals bound the cells added, removed,
+  moved and resized and the nets routed again.
