@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each finding below was
 shown with a failing case. A second reading of the plan against the
 requirements added four more cases (R2-1 to R2-4). Later readings of the
 routed design added R3-1 to R3-8, and a reading of release 1.0's hand-off
-as a chip integrator would use it added R4-1 to R4-4. The plan and the
+as a chip integrator would use it added R4-1 to R4-4. Work on the release
+1.2 ECO found R5-1 to R5-3. The plan and the
 Elias-ACS specification were corrected for every finding. The last column
 names the test or run that covers it. Testbench runs are ``+test=NAME`` of
 ``elias_acs_tb``.
@@ -219,3 +220,34 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - ``scripts/mutant_compare.sh`` in the ``make signoff`` of route-9
        and release 1.1 (caught mutant 4 seen to differ on route-9);
        runs/route-7.rst and runs/release-1.1.rst
+   * - R5-1
+     - From a random start, a reset held low from time zero has no falling
+       edge in simulation. The partition synchronizer of ``u_pair3`` started
+       at 0 and its lane's gate closed, so the lane kept random state
+       through reset and gave one invalid frame, which the rejected-frame
+       count of the first status message showed.
+     - minor
+     - Silicon clears the flops with the asynchronous reset, so the fault
+       is in the testbench. The ECO's testbench raises both resets at time
+       zero and lowers them 1 ns later with ``scan_mode`` high, which passes
+       the edge through every synchronizer. Release 1.1's frozen testbench
+       keeps the weakness, which its outputs cannot show.
+     - every bench run of the patched testbench from five start states
+       (seeds 1 to 3, all zeros, all ones), runs/rejects-1.rst
+   * - R5-2
+     - A phase decodes 254 bits of a pass, so a 240-bit frame with its
+       flags (255 bits) never fits and a 28-byte AIS payload is never
+       written. A frame is discarded as too long only when its opening flag
+       starts at the first decoded bit.
+     - minor
+     - No change. The specification (Re-detector) states both limits.
+     - test case ``rejects``, which places a too-long frame at the first
+       decoded bit
+   * - R5-3
+     - The ECO's goal of 700 rerouted nets was missed with 1146, because
+       the detailed router's repair passes rerouted untouched neighbours of
+       the new cells.
+     - minor
+     - Open in signoff/pending. Holding the other wires as special nets
+       from the DEF is the next step.
+     - runs/rejects-1.rst

@@ -273,3 +273,16 @@ table.
      - 32,858
      - 652,025
      - Release 1.1 run (route-10)
+   * - rejects-1
+     - ``elias_acs``
+     - d332d25 (patch)
+     - ECO on release 1.1's top to GDS, SIGNOFF FAIL (design, frozen, mutants, goals, record)
+     - 0
+     - 0
+     - +1.295
+     - +0.046
+     - 0
+     - 0
+     - 33,106
+     - 651,655
+     - rejects-1

@@ -11,6 +11,18 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
+Release 1.2 adds a count of rejected frames to the status message header
+(bits 13:8), made as an ECO on release 1.1's routed top (runs/rejects-1.rst).
+The ECO copies the cones of the 12 changed registers from the resynthesized
+patched RTL into release 1.1's final database: 385 cells added, 137 removed,
+none moved or resized, routed with no violation. Release 1.1 stays buildable
+(`make route`), and `make eco` builds the ECO on it. The ECO's own sign-off
+(signoff/elias_acs_rejects.toml, run rejects-1 in the working build at the
+flow of commit d332d25) passes equivalence, timing, electrical, routing,
+DRC, LVS, IR and its planted faults, and is open on its mutant bar (the same
+fault of the command as release 1.1) and on its nets-rerouted goal (1146
+against 700). A release 1.2 build from a fresh clone has not been made yet.
+
 The design is **not signed off**. Both levels are routed to GDS and were
 built for release 1.1 from a fresh clone with an empty build folder. The
 partition `acs_pair` gives SIGNOFF PASS and passes its release bars. The
@@ -23,7 +35,8 @@ check and the layout checks pass.
 
 ## Targets and results
 
-Figures are from release 1.1 (runs/release-1.1.rst): a fresh clone of
+The ECO's row and the picture (the ECO's routed top) are from rejects-1. The other
+figures are from release 1.1 (runs/release-1.1.rst): a fresh clone of
 commit 79728d9 with an empty build folder, RTL of commit 64d1a10. Its
 partition was rebuilt with the netlist and layout of route-2. Sign-off
 excerpts are in runs/release-1.1/.
@@ -50,6 +63,7 @@ excerpts are in runs/release-1.1/.
 | cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,858 placed (specification, RTL, gives the causes) | signoff |
 | scan chains | every chain shifts | 2 partition and 15 top chains pass; longest 641 flops | `scripts/scan_shift.sh` |
 | partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout` |
+| ECO (release 1.2), `elias_acs_rejects` | SIGNOFF PASS | FAIL before its fixes, 28 checks pass; setup +1.295 ns, hold +0.046 ns, IR 0.077%, flat timing +0.565 / +0.046 ns, idle 6.7%, loop 13, scan 15 chains, four-state and model check pass | runs/rejects-1.rst, runs/rejects-1/ |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
@@ -69,8 +83,9 @@ sign-off and release bars; the project's own scripts for scan shift, loop
 latency (RTL and netlists), idle power, flat timing with bus slack by bus,
 the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
-abstract without antenna values); CI (11 steps in 8:54 on a clean
-clone of d6411ae with an empty HOME).
+abstract without antenna values); the release 1.2 ECO stage, its patch,
+test case `rejects` and sign-off configuration; CI (13 steps in 8:17 on a
+clean clone of 4a29215 with an empty HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
@@ -86,6 +101,17 @@ Open, listed in signoff/pending:
   five start states. That is a simulation, not a proof; the specification
   (Verification) gives the reason in the RTL for each.
 
+- `elias_acs_rejects:mutants` (the same fault of the command, same draw
+  and survivors as release 1.1's top).
+- `elias_acs_rejects:goals:nets_rerouted`: 1146 nets rerouted against the
+  bound of 700. The ECO touched 582 nets, and the detailed router's repair
+  rerouted about 560 neighbours.
+
+Open and not in signoff/pending: runs/signoff.csv has no row for the ECO's
+configuration yet (its record check errors until a whole run with
+`--record`), the ECO's mutant comparison has not run on the current
+testbench, and the layout checks and hand-off have not run on the ECO.
+
 Other known limits:
 
 - The model is pessimistic by up to 0.514 ns on the chain paths into
@@ -99,6 +125,12 @@ Other known limits:
   left out of the top's sign-off, as at a release of its size; route-8 ran
   three of the six decks with no marker.
 - The mutant runs start from all ones, not from random states.
+- Release 1.1's testbench drives its resets low from time zero, so from a
+  random start a partition whose clock gate starts closed keeps random
+  state through reset (runs/rejects-1.rst). Its outputs do not show it; the
+  ECO's patched testbench gives the resets a falling edge.
+- A 240-bit frame (a 28-byte payload) does not fit in one beam pass with its
+  flags, so AIS messages hold 27 bytes at most in practice.
 
 ## Releases
 
@@ -147,9 +179,10 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
-| `make route` | both levels to GDS, with the partition's views and the top's hold repair |
-| `make signoff` | `make route`, then signoff at both levels, the project's own checks, the hand-off and the model check (scripts/signoff.sh); about an hour after the route, outside CI |
-| `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff |
+| `make route` | both levels to GDS, with the partition's views and the top's hold repair (release 1.1) |
+| `make eco` | the release 1.2 ECO on release 1.1's top: applies eco/rejects.patch to build/eco/rejects, synthesizes it and runs flow/scripts/eco_function.tcl |
+| `make signoff` | `make route` and `make eco`, then signoff of the partition, release 1.1's top and the ECO, the project's own checks on the ECO, the hand-off and the model check (scripts/signoff.sh); outside CI |
+| `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the ECO |
 | `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
