@@ -74,6 +74,11 @@ The five failures and what followed:
   ripped up about 560 untouched neighbours around the new cells. Holding
   the other wires needs routing from the DEF with them made special, which
   was not tried. The row stands in signoff/pending.
+* A run of the design, frozen and goals checks alone on the same database
+  after both fixes (``runs/rejects-1/check_after_fixes.txt``) passes design
+  (12 runs) and frozen (137 listed removals, 6 new clock sinks), and shows
+  the goal row open. Its other goals errored because that run measured no
+  other figure.
 * record: runs/signoff.csv had no row for the new configuration. The rows
   are written by a whole run with ``--record``, which was not made in this
   session.
