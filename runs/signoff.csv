@@ -30,3 +30,21 @@ elias_acs,setup_slack_ns,1.2935
 elias_acs,synth_cells,30696
 elias_acs,timed_endpoints,26022
 elias_acs,wire_length_um,1.8017e+06
+elias_acs_rejects,bench_idle_end_ns,6.91611e+06
+elias_acs_rejects,bench_idle_start_ns,3.18708e+06
+elias_acs_rejects,bench_load_end_ns,1.3056e+06
+elias_acs_rejects,bench_load_start_ns,919914
+elias_acs_rejects,bench_sweep_cycles,528
+elias_acs_rejects,cell_area_um2,599743
+elias_acs_rejects,core_area_um2,5.88888e+06
+elias_acs_rejects,die_area_um2,6.08766e+06
+elias_acs_rejects,excepted_endpoints,8054
+elias_acs_rejects,exceptions,10
+elias_acs_rejects,hold_slack_ns,0.046349
+elias_acs_rejects,max_delays_ns,50
+elias_acs_rejects,period_ns,10
+elias_acs_rejects,power_mw,86.1228
+elias_acs_rejects,setup_slack_ns,1.29538
+elias_acs_rejects,synth_cells,30803
+elias_acs_rejects,timed_endpoints,26058
+elias_acs_rejects,wire_length_um,1.82289e+06
