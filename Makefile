@@ -119,14 +119,24 @@ $(eval $(call stage,rejects-synth,$(ECO_TREE)/files.f $(ECO_TREE)/rtl/*/*.sv $(T
 # equal registers bit_phase and sample_phase under the other name this time.
 REJECTS_START_SPEF = build/signoff-top-start
 REJECTS_REGISTERS = u_redetector.u_writer.rejected[*] $(foreach bit,8 9 10 11 12 13,u_redetector.u_writer.push_data[$(bit)])
-$(eval $(call stage,rejects-eco,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(REJECTS_RESULTS)/1_2_yosys.v $(TOP_LATE) flow/scripts/eco_function.tcl,$(STAMPS)/top-eco.done $(STAMPS)/rejects-synth.done,\
+# ECO_ROUTE = held routes the touched nets with every other net's wiring
+# held, in rounds; release 1.2 was built with the default, in which the
+# router may rip up any neighbour.
+ECO_ROUTE ?= free
+ECO_SCRIPTS = flow/scripts/eco_function.tcl $(if $(filter held,$(ECO_ROUTE)),flow/scripts/eco_route.sh flow/scripts/eco_route_held.py flow/scripts/eco_finish.tcl)
+$(eval $(call stage,rejects-eco,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(REJECTS_RESULTS)/1_2_yosys.v $(TOP_LATE) $(ECO_SCRIPTS),$(STAMPS)/top-eco.done $(STAMPS)/rejects-synth.done,\
 	signoff run signoff/elias_acs.toml --only parasitics --out $(REJECTS_START_SPEF) -j $(ROUTE_CORES) && \
 	cp $(ECO_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_start.odb && cp $(ECO_RESULTS)/6_final.sdc $(REJECTS_RESULTS)/6_start.sdc && \
 	$(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=6_rejects \
 	  ECO_NETLIST=$(REJECTS_RESULTS)/1_2_yosys.v ECO_PREFIX=eco_rejects_ "ECO_REGISTERS=$(REJECTS_REGISTERS)" \
 	  "ECO_ALIASES=u_redetector.sample_phase u_redetector.bit_phase" "ECO_SCAN_OUTPUTS=scan_out[1] scan_out[2] scan_out[11] scan_out[12] scan_out[13] scan_out[14]" \
 	  ECO_FANOUT_LIMIT=8 "ECO_DISPLACEMENT=1000 200" ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 \
-	  ECO_SPEF_SLOW=$(REJECTS_START_SPEF)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(REJECTS_START_SPEF)/parasitics/fast_1p32V_m40C.spef && \
+	  ECO_SPEF_SLOW=$(REJECTS_START_SPEF)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(REJECTS_START_SPEF)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_ROUTE=$(ECO_ROUTE) && \
+	$(if $(filter held,$(ECO_ROUTE)),\
+	  flow/scripts/eco_route.sh $(REJECTS_RESULTS) $(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_route_held.py && \
+	  $(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_rejects_finish && \
+	) \
 	$(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done

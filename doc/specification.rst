@@ -941,6 +941,16 @@ change on release 1.1: the rejected-frame count of the status header.
   the start cells held, timed with sign-off's parasitics of the start, and
   only nets whose pins changed are routed again. Antennas are repaired and
   the fill is placed again.
+* The detailed router's repair passes also rip up and reroute untouched
+  neighbours of the new cells. With ``make eco ECO_ROUTE=held`` the touched
+  nets are instead routed in a session of their own, read from the DEF, in
+  which every other net's wiring is held as special wiring
+  (``flow/scripts/eco_route_held.py``). Held nets found in a violation, or
+  within 2 um of one between routed nets, are released and routed again in
+  the next round, for at most five rounds. The wiring of the routed nets is
+  then copied into the edited database, and whatever violations the last
+  round left are repaired with every net free. Release 1.2 was built with
+  the default, in which the router may rip up any neighbour.
 * The ECO has its own sign-off configuration, ``signoff/elias_acs_rejects.toml``,
   with the same locked limits. Its frozen table keeps ports, pins, pin order,
   outline, placement and clock tree of the start, with the removed cells and

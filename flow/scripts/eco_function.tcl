@@ -604,18 +604,35 @@ dict for {name flag} $touched {
 }
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1]
-detailed_route {*}$route_args
-
-# rerouted nets can break the antenna rule again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# With ECO_ROUTE = held, the touched nets are routed in sessions of their own
+# (eco_route.sh), with every other net's wiring held, because the detailed
+# router's repair passes here rip up and reroute untouched neighbours.
+if { [env_var_equals ECO_ROUTE held] } {
+  set file [open $::env(RESULTS_DIR)/6_1_touched.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    if { [$block findNet $name] ne "NULL" } {
+      puts $file $name
+    }
+  }
+  close $file
+  close $report
+  write_def $::env(RESULTS_DIR)/6_1_edit.def
+  orfs_write_db $::env(RESULTS_DIR)/6_1_edit.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_edit.sdc
+} else {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1]
   detailed_route {*}$route_args
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  # rerouted nets can break the antenna rule again
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  close $report
+
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
