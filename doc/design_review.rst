@@ -7,7 +7,7 @@ shown with a failing case. A second reading of the plan against the
 requirements added four more cases (R2-1 to R2-4). Later readings of the
 routed design added R3-1 to R3-8, and a reading of release 1.0's hand-off
 as a chip integrator would use it added R4-1 to R4-4. Work on the release
-1.2 ECO found R5-1 to R5-3. The plan and the
+1.2 ECO found R5-1 to R5-4. The plan and the
 Elias-ACS specification were corrected for every finding. The last column
 names the test or run that covers it. Testbench runs are ``+test=NAME`` of
 ``elias_acs_tb``.
@@ -248,6 +248,15 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
        the detailed router's repair passes rerouted untouched neighbours of
        the new cells.
      - minor
-     - Open in signoff/pending. Holding the other wires as special nets
-       from the DEF is the next step.
-     - runs/rejects-1.rst
+     - Open in signoff/pending. ``make eco ECO_ROUTE=held`` routes the
+       touched nets with the other wiring held and releases only the held
+       nets in the way (124). Release 1.2 keeps the default routing.
+     - runs/rejects-1.rst, runs/rejects-2.rst
+   * - R5-4
+     - The bound of 700 rerouted nets was set from the new cone's nets and
+       left out the 137 nets of the removed cone, which the count includes.
+       New, changed and removed nets alone come to about 750.
+     - minor
+     - No change to the bound, which was written before the run. The row
+       in signoff/pending gives the cause.
+     - runs/rejects-2.rst

@@ -286,3 +286,55 @@ table.
      - 33,106
      - 651,655
      - rejects-1
+   * - release-1.2
+     - ``acs_pair``
+     - 64d1a10
+     - GDS from a fresh clone, SIGNOFF PASS, release bars pass
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - Release 1.2 run
+   * - release-1.2
+     - ``elias_acs``
+     - 64d1a10
+     - GDS of release 1.1's top from a fresh clone, SIGNOFF OPEN (mutants)
+     - 0
+     - 0
+     - +1.293
+     - +0.046
+     - 0
+     - 0
+     - 32,858
+     - 652,025
+     - Release 1.2 run
+   * - release-1.2
+     - ``elias_acs``
+     - 9f0e4e3 (patch)
+     - ECO to GDS from a fresh clone, SIGNOFF OPEN (mutants, nets_rerouted)
+     - 0
+     - 0
+     - +1.295
+     - +0.046
+     - 0
+     - 0
+     - 33,106
+     - 651,655
+     - Release 1.2 run
+   * - rejects-2
+     - ``elias_acs``
+     - 1c5fd01 (patch)
+     - ECO with held routing to GDS, partial sign-off (goals fail, nets_rerouted 1180)
+     - 0
+     - 0
+     - +1.296
+     - +0.059
+     - 0
+     - not run
+     - not measured
+     - 651,655
+     - rejects-2

@@ -11,48 +11,51 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
-Release 1.2 adds a count of rejected frames to the status message header
-(bits 13:8), made as an ECO on release 1.1's routed top (runs/rejects-1.rst).
-The ECO copies the cones of the 12 changed registers from the resynthesized
-patched RTL into release 1.1's final database: 385 cells added, 137 removed,
-none moved or resized, routed with no violation. Release 1.1 stays buildable
-(`make route`), and `make eco` builds the ECO on it. The ECO's own sign-off
-(signoff/elias_acs_rejects.toml, run rejects-1 in the working build at the
-flow of commit d332d25) passes equivalence, timing, electrical, routing,
-DRC, LVS, IR and its planted faults, and is open on its mutant bar (the same
+Release 1.2 (commit 9f0e4e3, runs/release-1.2.rst) adds a count of rejected
+frames to the status message header (bits 13:8), made as an ECO on release
+1.1's routed top. The ECO copies the cones of the 12 changed registers from
+the resynthesized patched RTL into release 1.1's final database: 385 cells
+added, 137 removed, none moved or resized, routed with no violation.
+Release 1.1 stays buildable: the release 1.2 build from a fresh clone
+rebuilt release 1.1's partition and top with byte-identical DEF and
+netlists, and `make eco` builds the ECO on them. The ECO's own sign-off
+(signoff/elias_acs_rejects.toml) passes 30 checks, among them equivalence,
+the bench on RTL and netlist, timing, electrical, frozen, routing, DRC, LVS,
+IR, record and its planted faults. It is open on its mutant bar (the same
 fault of the command as release 1.1) and on its nets-rerouted goal (1146
-against 700). A release 1.2 build from a fresh clone has not been made yet.
+against 700).
 
-The design is **not signed off**. Both levels are routed to GDS and were
-built for release 1.1 from a fresh clone with an empty build folder. The
-partition `acs_pair` gives SIGNOFF PASS and passes its release bars. The
-top `elias_acs` gives SIGNOFF OPEN: every check passes except its mutant
-bar, which is open on a fault of the `signoff` command, whose proofs stop
-at a CPU limit that its patience setting does not raise. The project's
-output comparison stands in. Flat timing closes across both levels, and
-idle power, loop latency, scan shift, the four-state check, the model
-check and the layout checks pass.
+The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
+PASS and passes its release bars. Release 1.1's top `elias_acs` and the ECO
+`elias_acs_rejects` give SIGNOFF OPEN. Every check passes except the mutant
+bar, which is open on a fault of the `signoff` command whose proofs stop
+at a CPU limit that its patience setting does not raise, and, for the ECO,
+the nets-rerouted goal. The project's output comparison stands in for the
+mutant bar. On the ECO's top, flat timing closes across both levels, and
+idle power, loop latency, scan shift, the four-state check, the model check
+and the layout checks pass.
 
 ## Targets and results
 
-The ECO's row and the picture (the ECO's routed top) are from rejects-1. The other
-figures are from release 1.1 (runs/release-1.1.rst): a fresh clone of
-commit 79728d9 with an empty build folder, RTL of commit 64d1a10. Its
-partition was rebuilt with the netlist and layout of route-2. Sign-off
-excerpts are in runs/release-1.1/.
+The figures are from the release 1.2 run (runs/release-1.2.rst): a fresh
+clone of commit 9f0e4e3 with an empty build folder. The partition and release
+1.1's top are rebuilt byte for byte as in release 1.1 (RTL of commit
+64d1a10), and the top's figures are the ECO's. The picture is the ECO's
+routed top. Sign-off excerpts are in runs/release-1.2/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS | runs/release-1.1/acs_pair_signoff.txt |
-| `elias_acs` sign-off | SIGNOFF PASS | OPEN, 30 checks pass; `mutants` open (tool); `--release` fails on it alone | runs/release-1.1/elias_acs_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; `elias_acs` +1.294 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; `elias_acs` +0.046 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/release-1.1/buses.txt |
-| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/release-1.1/model_check.txt |
-| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh` |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | runs/release-1.2/acs_pair_signoff.txt |
+| `elias_acs` sign-off (release 1.1's top) | SIGNOFF PASS | OPEN, 29 checks pass; `mutants` open (tool) | runs/release-1.2/elias_acs_signoff.txt |
+| `elias_acs_rejects` sign-off (the ECO) | SIGNOFF PASS | OPEN, 30 checks pass; `mutants` open (tool), `goals` open on nets_rerouted (1146 against 700) | runs/release-1.2/elias_acs_rejects_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; ECO top +1.295 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; ECO top +0.046 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners on the ECO's top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/release-1.2/flat_timing.txt |
+| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/release-1.2/model_check.txt |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/release-1.2/loop_latency.txt |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; `elias_acs` 6.7% (1.152 of 17.089 mW), final layouts | `scripts/idle_power.sh`, runs/release-1.1/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; `elias_acs` 0.077% | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; ECO top 6.7% (1.153 of 17.125 mW), final layouts | `scripts/idle_power.sh`, runs/release-1.2/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; ECO top 0.077% | signoff |
 | DRC, LVS, routing, antennas | clean | clean at both levels; the top judges the partitions' pins by their antenna values | signoff |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
@@ -60,10 +63,10 @@ excerpts are in runs/release-1.1/.
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,858 placed (specification, RTL, gives the causes) | signoff |
-| scan chains | every chain shifts | 2 partition and 15 top chains pass; longest 641 flops | `scripts/scan_shift.sh` |
+| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,858 placed; ECO 30,803 and 33,106 (specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass on the ECO; longest 643 flops | `scripts/scan_shift.sh`, runs/release-1.2/scan_top.txt |
 | partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout` |
-| ECO (release 1.2), `elias_acs_rejects` | SIGNOFF PASS | FAIL before its fixes, 28 checks pass; setup +1.295 ns, hold +0.046 ns, IR 0.077%, flat timing +0.565 / +0.046 ns, idle 6.7%, loop 13, scan 15 chains, four-state and model check pass | runs/rejects-1.rst, runs/rejects-1/ |
+| ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 | runs/release-1.2.rst, runs/rejects-2.rst |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## What is closed and what is open
@@ -84,7 +87,8 @@ latency (RTL and netlists), idle power, flat timing with bus slack by bus,
 the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
-test case `rejects` and sign-off configuration; CI (13 steps in 10:53 on a
+test case `rejects`, sign-off configuration and release build from a fresh
+clone, with the output comparison of its mutant survivors; CI (13 steps in 10:53 on a
 clean clone of 3b5b88f with an empty HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
@@ -105,12 +109,17 @@ Open, listed in signoff/pending:
   and survivors as release 1.1's top).
 - `elias_acs_rejects:goals:nets_rerouted`: 1146 nets rerouted against the
   bound of 700. The ECO touched 582 nets, and the detailed router's repair
-  rerouted about 560 neighbours.
+  rerouted 399 untouched neighbours. The bound itself left out the 137
+  nets of the removed cone, which the count includes, so about 750 is the
+  least that this patch can give (review R5-4). `make eco ECO_ROUTE=held`
+  routes the touched nets with every other net's wiring held, and releases
+  only the held nets in the way. It left one violation, whose repair with
+  every net free gave 1180 (runs/rejects-2.rst), and release 1.2 uses the
+  default routing.
 
-Open and not in signoff/pending: runs/signoff.csv has no row for the ECO's
-configuration yet (its record check errors until a whole run with
-`--record`), the ECO's mutant comparison has not run on the current
-testbench, and the layout checks and hand-off have not run on the ECO.
+Open and not in signoff/pending: the release bars of the ECO's
+configuration (`--release`) fail on its two open rows, since nothing may be
+open there.
 
 Other known limits:
 
@@ -124,6 +133,9 @@ Other known limits:
   density is inserted beyond the flow's own. The kit's extra DRC rules are
   left out of the top's sign-off, as at a release of its size; route-8 ran
   three of the six decks with no marker.
+- The kit's stricter antenna deck, which also judges diodes that only a
+  higher metal joins, was not run on either GDS; sign-off's antenna check
+  passes.
 - The mutant runs start from all ones, not from random states.
 - Release 1.1's testbench drives its resets low from time zero, so from a
   random start a partition whose clock gate starts closed keeps random
@@ -136,6 +148,14 @@ Other known limits:
 
 A clone of the repository carries no tags, so each release is named by its
 commit; the tag is only a convenience.
+
+Release 1.2 is commit 9f0e4e3 (tag `v1.2`), with its record in
+runs/release-1.2.rst. A fresh clone of that commit with an empty build
+folder ran `make signoff` in one go (142.6 minutes), then `signoff run
+--release` on the partition and on the ECO's configuration and `make
+handoff`. `acs_pair` gave SIGNOFF PASS and passed `--release`. The ECO gave
+SIGNOFF OPEN and fails `--release` on its mutant and nets-rerouted rows.
+The hand-off's top views are the ECO's.
 
 Release 1.1 is commit 79728d9 (tag `v1.1`), with its record in
 runs/release-1.1.rst. A fresh clone of that commit with an empty build
@@ -165,7 +185,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-The files of release 1.1 were built from a fresh clone of its commit (runs/release-1.1.rst).
+The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are the ECO's.
 
 ## Tools
 
@@ -180,7 +200,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
 | `make route` | both levels to GDS, with the partition's views and the top's hold repair (release 1.1) |
-| `make eco` | the release 1.2 ECO on release 1.1's top: applies eco/rejects.patch to build/eco/rejects, synthesizes it and runs flow/scripts/eco_function.tcl |
+| `make eco` | the release 1.2 ECO on release 1.1's top: applies eco/rejects.patch to build/eco/rejects, synthesizes it and runs flow/scripts/eco_function.tcl; with `ECO_ROUTE=held` the touched nets are routed with every other net's wiring held (runs/rejects-2.rst) |
 | `make signoff` | `make route` and `make eco`, then signoff of the partition, release 1.1's top and the ECO, the project's own checks on the ECO, the hand-off and the model check (scripts/signoff.sh); outside CI |
 | `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the ECO |
 | `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
