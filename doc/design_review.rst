@@ -7,7 +7,9 @@ shown with a failing case. A second reading of the plan against the
 requirements added four more cases (R2-1 to R2-4). Later readings of the
 routed design added R3-1 to R3-8, and a reading of release 1.0's hand-off
 as a chip integrator would use it added R4-1 to R4-4. Work on the release
-1.2 ECO found R5-1 to R5-4. The plan and the
+1.2 ECO found R5-1 to R5-4. The timing plan of the 111 MHz grade was
+reviewed before its first run by a reviewer who had no part in it, who timed
+release 1.2's layouts at 9 ns (R6-1 to R6-8). The plan and the
 Elias-ACS specification were corrected for every finding. The last column
 names the test or run that covers it. Testbench runs are ``+test=NAME`` of
 ``elias_acs_tb``.
@@ -260,3 +262,69 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - No change to the bound, which was written before the run. The row
        in signoff/pending gives the cause.
      - runs/rejects-2.rst
+   * - R6-1
+     - The slot memory's read path is not named in the grade's plan. At
+       9 ns it has +0.296 ns on release 1.2's layout, because the access
+       time is 7.83 ns and the read registers are clocked 0.42 ns ahead of
+       ``B_CLK``, and no logic repair can change it.
+     - moderate
+     - The specification (111 MHz grade) names the path and requires the
+       grade's tree to clock the read registers no earlier than the memory.
+       Every grade run record gives its slack.
+     - runs/grade-1.rst and later grade records, the partition's sign-off
+       slack
+   * - R6-2
+     - The plan names no flat timing, loop latency or idle power run for the
+       grade, and the flat timing script read the 10 ns constraints, under
+       which release 1.2's layouts pass at +0.565 ns instead of failing at
+       -0.405 ns.
+     - moderate
+     - The three runs are part of the grade's sign-off script, the own
+       checks take the grade's constraints, and flat timing fails when the
+       period it timed differs from the level's locked limits.
+     - ``make signoff-111``, runs/release-1.3.rst
+   * - R6-3
+     - The top's margin at 9 ns is +0.295 ns and not +0.325 ns, because the
+       worst path is the maximum-delay bound of ``core_rst_n`` into
+       ``u_pair3``, which does not gain the lower uncertainty, and the bound
+       counts from the mean clock arrival, not from the pin.
+     - minor
+     - Figures and text corrected in the specification (111 MHz grade).
+     - the top's sign-off slack of the grade
+   * - R6-4
+     - ``m_axis_tready`` was said to keep 3.73 ns inside the block, but its
+       registers were clocked 0.37 ns early, which leaves 3.36 ns. With
+       +0.422 ns at 9 ns it is the top region's tightest clocked path.
+     - minor
+     - Figure corrected. The path is listed in the grade's records.
+     - the top's sign-off slack of the grade
+   * - R6-5
+     - The failing partition paths start at the lane's channel select
+       ``read_channel``, whose fan-out takes 2.43 ns, and not at the memory
+       read register that the plan named.
+     - minor
+     - The specification names the select and its fan-out as the expected
+       repair.
+     - runs/grade-1.rst and later grade records
+   * - R6-6
+     - The budget text said that the partition keeps its 10 ns inside share
+       on every port, but the chain inputs keep their 4.0 ns outside budget,
+       so their inside share falls from 5.70 to 4.73 ns.
+     - minor
+     - Text corrected in the specification and the grade's constraints.
+     - the partition's sign-off port budgets of the grade
+   * - R6-7
+     - The trunk hop bound still used the 7.0 ns partial-sum budget and
+       release 1.2's fast views, and ignored that the partial sums' valid
+       bit is taken at a clock gate clocked 0.8 ns early.
+     - minor
+     - The bound is restated for 6.0 ns (s up to about 1.1 ns), the gate is
+       named, and the hold bound is read from the grade's own views.
+     - flat timing of the grade, by bus
+   * - R6-8
+     - The budget table said the scan ports are timed only in ``shift``,
+       but the 4.0 ns scan budgets apply in ``func`` too, where release
+       1.2's layouts have +1.458 ns at 9 ns.
+     - minor
+     - Row corrected.
+     - flat timing of the grade, scan buses

@@ -681,6 +681,125 @@ combiner, up to 3.8 mm away on TopMetal2.
      - static, tied at the top
      -
 
+111 MHz grade
+-------------
+
+A second speed grade of release 1.2 runs ``core_clk`` at 9.000 ns
+(111 MHz). It is built from the same sources (the partition as released and
+the top with the rejected-frame count), so every cycle count above, the loop
+of 13 cycles and the sweep of 528 cycles are unchanged. Both levels are
+implemented again from synthesis in a flow variant of their own (``g111``),
+with the same outlines, memories, pins and grid. The capture clock, scan
+shift at 25 MHz and the top's port budgets to the channelizer and the payload
+processor (16.0, 5.5 and 5.0 ns) do not change with the grade. The setup
+uncertainty is 3% of the period (0.270 ns) and the hold uncertainty stays
+50 ps.
+
+Timed at 9 ns, release 1.2's layouts show where the grade's work lies.
+
+.. list-table:: Release 1.2's layouts timed at 9.000 ns (slow corner, ``func``)
+   :header-rows: 1
+
+   * - Path
+     - Slack at 10 ns
+     - Slack at 9 ns
+   * - ``u_lane.read_channel`` to the beam product registers
+     - +0.565 ns
+     - -0.405 ns (24 endpoints, 6 an instance)
+   * - slot memory port B to the lane's read registers
+     - +1.266 ns
+     - +0.296 ns
+   * - ``core_rst_n`` bound into ``u_pair3`` (top's sign-off)
+     - +1.295 ns
+     - +0.295 ns
+   * - ``m_axis_tready`` to the message queue's output registers
+     - +1.392 ns
+     - +0.422 ns
+
+The failing paths start at the lane's channel select (``read_channel``),
+which chooses between the two memories' read words. Its register drives
+0.130 pF through chains of small buffers, and the fan-out alone takes
+2.43 ns of the 8.47 ns path before the multiplier starts, so the fix
+expected is stronger buffering or a copy of the select for each part of the
+multiplier. The memory read path has no logic to repair. The memory's
+access time is 7.83 ns with the late derate, and the read registers are
+clocked 0.42 ns ahead of the memory's ``B_CLK``, so the margin rests on the
+partition's clock tree, which must clock those registers no earlier than the
+memory. The grade's run records give this path's slack for every run. The
+reset bound is a maximum delay, which gains nothing from the lower
+uncertainty. It counts from the mean clock arrival at the top's registers
+(about 2.5 ns), so it leaves about 6.5 ns from the pin to the partition's
+synchronizer, whose view gives 3.13 ns for that pin. Flat timing reads the
+same path with 2.8 ns to spare.
+
+The partition's port budgets are set from the top's bus timing. Flat timing
+of release 1.2 leaves at least 5.8 ns of setup slack on every functional
+bus at 10 ns, so the outside of each bus needs far less than its budget.
+The partition's outputs keep the time that their inside share had at 10 ns
+and give the whole nanosecond to the outside share. The chain inputs keep
+their 4.0 ns outside budget, so their inside share drops from 5.70 to
+4.73 ns, of which 1.59 ns is used. A chain hop's output and input budgets
+still add up to one period. The outside need in the table is the worst
+bit's flat path in release 1.2 less the partition's own share of it, both
+at 10 ns.
+
+.. list-table:: Partition port budgets at 9.000 ns (from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left inside the partition
+     - Outside need measured at 10 ns
+   * - ``cmd_in_*``, ``err_in_*``
+     - 4.0 ns input delay
+     - 4.73 ns
+     - 2.1 ns, station to pin of the upstream partition
+   * - ``cmd_out_*``, ``err_out_*``
+     - 5.0 ns output delay
+     - 3.73 ns
+     - 1.4 ns, channel and downstream station
+   * - ``psum_*``
+     - 6.0 ns output delay
+     - 2.73 ns
+     - 2.7 ns, TopMetal2 wire, repeaters and capture setup (``u_pair3``)
+   * - ``scan_*``
+     - 4.0 ns input and output delay
+     - 4.73 ns
+     - timed at 9 ns in ``func`` and at 40 ns in ``shift``
+
+The trunk hop s between neighbouring partitions is bounded again for the
+grade. The partial sum of ``u_pair3`` leaves three hops late, so its 6.0 ns
+budget must still cover the 2.7 ns outside need, which allows s up to about
+1.1 ns. Release 1.2's hops were 0.19, 0.17 and 0.01 ns at the slow corner.
+The partial sums' valid bit is also taken at a synthesis clock gate in the
+top, clocked about 0.8 ns ahead of the capture registers, which leaves it
+4.9 ns at 9 ns. The hold bound of the chain hop depends on the partition's
+fast view, so it is read again from the grade's own views, and the flat
+timing of the grade gives the built hops.
+
+In ``func`` the message stream keeps 3.23 ns from the mean clock arrival to
+the ``m_axis`` pins. ``m_axis_tready`` keeps 3.73 ns from the mean arrival,
+but its registers in the message queue were clocked 0.37 ns early in release
+1.2, so it had 3.36 ns, and it reaches no memory pin.
+
+Hold does not scale with the period. The grade's trees are built again, so
+the hold figures of release 1.2 (+0.081 ns in the partition and +0.046 ns
+at the top, fast corner) are not carried over, and hold repair runs with the
+same margins as in release 1.2. The partition's timing views are written one
+corner a session from sign-off's extraction of the grade's routed partition,
+and the grade's top is balanced against the insertion delay those views
+give.
+
+The root clock gates and their enables are the same cells and logic. An
+enable path starts at a register behind a gate and ends at a gate near the
+root, so it loses the tree's insertion delay. At 9 ns on release 1.2's
+layouts the tightest is the engine gate's enable with 1.64 ns. The grade is
+judged on its own final layouts by the same own checks as release 1.2: flat
+timing across both levels at 9 ns in both modes and corners, the loop
+latency on the grade's netlists, and idle power on the grade's layouts at
+9 ns. The flat timing script fails when the period it timed differs from the
+period of the level's locked limits.
+
 Top units
 ---------
 

@@ -5,14 +5,6 @@
 [decks]
 extra_rules = false
 
-[[mode]]
-name = "func"
-sdc = ["constraints/elias_acs_func.sdc", "constraints/elias_acs_interface.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/elias_acs_shift.sdc", "constraints/elias_acs_interface.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -27,12 +19,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "acs_pair"
-lef = "build/flow/views/acs_pair.lef"
-gds = "build/flow/results/ihp-sg13g2/acs_pair/base/6_final.gds"
-lib = { slow = "build/flow/views/acs_pair_slow.lib", typical = "build/flow/views/acs_pair_typ.lib", fast = "build/flow/views/acs_pair_fast.lib" }
 
 [[timing.port]]
 name = "scan_*"

@@ -1,4 +1,4 @@
-include = ["signoff/elias_acs.limits.toml", "signoff/elias_acs.common.toml"]
+include = ["signoff/elias_acs.limits.toml", "signoff/elias_acs.common.toml", "signoff/elias_acs.100.toml"]
 design = "designs/elias_acs.json"
 
 [vars]

@@ -1,0 +1,1 @@
+source constraints/acs_pair_shift.sdc

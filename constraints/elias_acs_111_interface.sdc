@@ -1,0 +1,1 @@
+source constraints/elias_acs_interface.sdc
