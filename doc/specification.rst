@@ -725,7 +725,10 @@ multiplier. The memory read path has no logic to repair. The memory's
 access time is 7.83 ns with the late derate, and the read registers are
 clocked 0.42 ns ahead of the memory's ``B_CLK``, so the margin rests on the
 partition's clock tree, which must clock those registers no earlier than the
-memory. The grade's run records give this path's slack for every run. The
+memory. After the tree is built, delay stages (sg13g2_dlygate4sd1_1) are put
+in front of the read registers of each leaf net until none is clocked ahead
+of its memory in the flow's estimate. The grade's run records give this
+path's slack for every run. The
 reset bound is a maximum delay, which gains nothing from the lower
 uncertainty. It counts from the mean clock arrival at the top's registers
 (about 2.5 ns), so it leaves about 6.5 ns from the pin to the partition's

@@ -6,7 +6,8 @@ G111_TOP = $(FLOW) DESIGN_CONFIG=flow/elias_acs_111/config.mk FLOW_VARIANT=g111
 G111_PAIR_RESULTS = $(BUILD)/results/ihp-sg13g2/acs_pair/g111
 G111_TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/elias_acs/g111
 G111_VIEWS = $(BUILD)/views-111
-G111_PAIR_SETTINGS = $(PAIR_SETTINGS) $(wildcard flow/acs_pair_111/*)
+G111_PAIR_SETTINGS = $(PAIR_SETTINGS) flow/acs_pair_111/config.mk
+G111_PAIR_LATE = $(G111_PAIR_SETTINGS) flow/late.mk flow/acs_pair_111/late.mk
 G111_TOP_SETTINGS = $(TOP_SETTINGS) $(wildcard flow/elias_acs_111/*)
 G111_PAIR_SDC = constraints/acs_pair_111.sdc constraints/acs_pair_111_interface.sdc constraints/acs_pair_interface.sdc
 G111_TOP_SDC = constraints/elias_acs_111.sdc constraints/elias_acs_111_interface.sdc constraints/elias_acs_interface.sdc
@@ -21,12 +22,12 @@ $(eval $(call stage,g111-pair-floorplan,$(G111_PAIR_RESULTS)/1_synth.odb $(G111_
 $(eval $(call stage,g111-pair-place,$(G111_PAIR_RESULTS)/2_floorplan.odb $(G111_PAIR_RESULTS)/2_floorplan.sdc $(G111_PAIR_SETTINGS) flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl,$(STAMPS)/g111-pair-floorplan.done,\
 	$(G111_PAIR) do-place do-3_6_place_repair_timing && \
 	$(G111_PAIR) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
-$(eval $(call stage,g111-pair-cts,$(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_SETTINGS) flow/late.mk flow/scripts/post_cts.tcl $(G111_PAIR_SDC),$(STAMPS)/g111-pair-place.done,\
+$(eval $(call stage,g111-pair-cts,$(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_LATE) flow/scripts/post_cts.tcl flow/acs_pair_111/post_cts.tcl flow/acs_pair_111/clock_memories.tcl $(G111_PAIR_SDC),$(STAMPS)/g111-pair-place.done,\
 	cp $(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_RESULTS)/3_place.odb && \
 	$(G111_PAIR) NUM_CORES=$(ROUTE_CORES) do-cts))
-$(eval $(call stage,g111-pair-route,$(G111_PAIR_RESULTS)/4_cts.odb $(G111_PAIR_SETTINGS) flow/late.mk flow/scripts/global_route.tcl,$(STAMPS)/g111-pair-cts.done,\
+$(eval $(call stage,g111-pair-route,$(G111_PAIR_RESULTS)/4_cts.odb $(G111_PAIR_LATE) flow/scripts/global_route.tcl,$(STAMPS)/g111-pair-cts.done,\
 	$(G111_PAIR) NUM_CORES=$(ROUTE_CORES) do-route))
-$(eval $(call stage,g111-pair-final,$(G111_PAIR_RESULTS)/5_route.odb $(G111_PAIR_SETTINGS) flow/late.mk,$(STAMPS)/g111-pair-route.done,\
+$(eval $(call stage,g111-pair-final,$(G111_PAIR_RESULTS)/5_route.odb $(G111_PAIR_LATE),$(STAMPS)/g111-pair-route.done,\
 	$(G111_PAIR) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
 G111_PAIR_EXTRACTION = build/signoff-g111-pair-views
 $(eval $(call stage,g111-pair-views,$(G111_PAIR_RESULTS)/6_final.odb signoff/acs_pair_111.toml $(G111_PAIR_SDC) flow/scripts/write_views.tcl flow/acs_pair/boundary.tcl flow/scripts/pin_antenna.py scripts/check_abstract.sh,$(STAMPS)/g111-pair-final.done,\

@@ -338,3 +338,42 @@ table.
      - not measured
      - 651,655
      - rejects-2
+   * - grade-1
+     - ``acs_pair``
+     - 64d1a10, at 9.0 ns
+     - routed, partial sign-off (parasitics, corners, slack, electrical, constrained pass)
+     - 0
+     - 0
+     - +0.310
+     - +0.070
+     - 0
+     - not run
+     - 19,414
+     - 749,594
+     - grade-1
+   * - grade-1
+     - ``elias_acs``
+     - 9f0e4e3 (patch), at 9.0 ns
+     - global route, with release 1.2's partition views
+     - 0
+     - 0
+     - +0.019 (flow's estimate after repair)
+     - not run
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - grade-1
+   * - grade-1
+     - ``elias_acs``
+     - 9f0e4e3 (patch), at 9.0 ns
+     - hold repair with the grade-1 partition, partial sign-off (electrical fails on chain input slew)
+     - 0
+     - 0
+     - +0.706
+     - +0.056
+     - 0
+     - not run
+     - 33,034
+     - not measured
+     - grade-1

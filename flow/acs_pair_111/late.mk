@@ -1,0 +1,3 @@
+# clock tree
+export POST_CTS_TCL = flow/acs_pair_111/post_cts.tcl
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
