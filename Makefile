@@ -257,3 +257,6 @@ ci-top-synth: $(STAMPS)/top-synth.done
 .PHONY: ci ci-floorplan ci-views ci-top-synth
 ci:
 	scripts/ci.sh
+
+include flow/g111.mk
+include flow/g111_checks.mk

@@ -746,6 +746,12 @@ still add up to one period. The outside need in the table is the worst
 bit's flat path in release 1.2 less the partition's own share of it, both
 at 10 ns.
 
+The chain outputs must also arrive at the next partition within the
+transition that its view allows (0.475 ns at the slow corner). The station's
+output registers sit at the west edge and their port buffers drive about
+0.9 mm of wire to the east pins, so the grade's constraints hold
+``cmd_out_*`` and ``err_out_*`` to 0.400 ns.
+
 .. list-table:: Partition port budgets at 9.000 ns (from the mean clock arrival)
    :header-rows: 1
 

@@ -22,7 +22,7 @@ $(eval $(call stage,g111-pair-floorplan,$(G111_PAIR_RESULTS)/1_synth.odb $(G111_
 $(eval $(call stage,g111-pair-place,$(G111_PAIR_RESULTS)/2_floorplan.odb $(G111_PAIR_RESULTS)/2_floorplan.sdc $(G111_PAIR_SETTINGS) flow/scripts/scan_stitch.tcl flow/scripts/report_place.tcl,$(STAMPS)/g111-pair-floorplan.done,\
 	$(G111_PAIR) do-place do-3_6_place_repair_timing && \
 	$(G111_PAIR) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_6_place_repair_timing.odb))
-$(eval $(call stage,g111-pair-cts,$(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_LATE) flow/scripts/post_cts.tcl flow/acs_pair_111/post_cts.tcl flow/acs_pair_111/clock_memories.tcl $(G111_PAIR_SDC),$(STAMPS)/g111-pair-place.done,\
+$(eval $(call stage,g111-pair-cts,$(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_LATE) flow/scripts/post_cts.tcl flow/acs_pair_111/post_cts.tcl flow/acs_pair_111/clock_memories.tcl flow/acs_pair_111/port_buffers.tcl $(G111_PAIR_SDC),$(STAMPS)/g111-pair-place.done,\
 	cp $(G111_PAIR_RESULTS)/3_6_place_repair_timing.odb $(G111_PAIR_RESULTS)/3_place.odb && \
 	$(G111_PAIR) NUM_CORES=$(ROUTE_CORES) do-cts))
 $(eval $(call stage,g111-pair-route,$(G111_PAIR_RESULTS)/4_cts.odb $(G111_PAIR_LATE) flow/scripts/global_route.tcl,$(STAMPS)/g111-pair-cts.done,\

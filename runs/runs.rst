@@ -377,3 +377,16 @@ table.
      - 33,034
      - not measured
      - grade-1
+   * - grade-2
+     - ``acs_pair``
+     - 64d1a10, at 9.0 ns
+     - routed, partial sign-off (electrical fails on 25 chain outputs)
+     - 0
+     - 0
+     - +0.326
+     - +0.066
+     - 0
+     - not run
+     - 19,456
+     - 749,594
+     - grade-2

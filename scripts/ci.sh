@@ -48,11 +48,16 @@ step signoff-pair verdict signoff/acs_pair.toml build/ci/signoff-pair \
 step signoff-top verdict signoff/elias_acs.toml build/ci/signoff-top \
   --only lock,design,bench,coverage,mutants -j $signoff_top_cores &
 
+# the 111 MHz grade's partition, from the released sources
+step design-pair-111 verdict signoff/acs_pair_111.toml build/ci/design-pair-111 --only lock,design -j 1 &
+
 # release 1.2's change, applied to a copy: its sign-off bench and both builds
-# of its own regression
+# of its own regression; the 111 MHz grade's top is built from the same copy
 (
   step signoff-rejects eval "make NUM_CORES=1 build/flow/stamps/rejects-source.done && \
     verdict signoff/elias_acs_rejects.toml build/ci/signoff-rejects --only lock,design,bench -j 2"
+  step design-top-111 eval "make NUM_CORES=1 build/flow/stamps/rejects-source.done && \
+    verdict signoff/elias_acs_111.toml build/ci/design-top-111 --only lock,design -j 1"
   step bench-rejects eval "build/eco/rejects/tb/regress.sh 2 && build/eco/rejects/tb/regress.sh 1"
 ) &
 
@@ -76,6 +81,14 @@ step early-pair verdict signoff/acs_pair.toml build/ci/early-pair -j 1 \
 step floorplan-pair make NUM_CORES=1 ci-floorplan
 step views-pair make NUM_CORES=1 ci-views
 
+# the 111 MHz grade's partition in its own variant, once the release's
+# placement has freed its processors
+(
+  step place-pair-111 make NUM_CORES=$flow_cores ci-place-111
+  step early-pair-111 verdict signoff/acs_pair_111.toml build/ci/early-pair-111 -j 1 \
+    --early build/flow/results/ihp-sg13g2/acs_pair/g111/3_5_place_dp.odb
+) &
+
 # Without the partition's views the top's early check would pass on a black
 # box, so it fails instead.
 wait $synth_top
@@ -94,7 +107,8 @@ failed=0
 failures=""
 echo
 for name in model signoff-pair signoff-top signoff-rejects bench-rejects bench-m1 bench-m2 place-pair \
-    floorplan-pair views-pair synth-top early-pair early-top; do
+    floorplan-pair views-pair synth-top early-pair early-top design-pair-111 design-top-111 place-pair-111 \
+    early-pair-111; do
   if [ ! -f build/ci/$name.result ]; then
     echo "FAIL  $name (no result)"
   else

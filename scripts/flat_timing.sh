@@ -1,6 +1,8 @@
 #!/bin/sh
 # flat timing of elias_acs with every acs_pair instance, each corner and mode,
-# from the netlists and parasitics of the levels' own signoff runs
+# from the netlists and parasitics of the levels' own signoff runs; FLAT_TOP,
+# FLAT_PAIR and FLAT_OUT replace the runs and the report folder, and
+# FLAT_GRADE=111 reads the constraints of that speed grade
 cd "$(dirname "$0")/.."
 top=${FLAT_TOP:-build/signoff/elias_acs}
 pair=${FLAT_PAIR:-build/signoff/acs_pair}

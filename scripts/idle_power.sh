@@ -2,7 +2,8 @@
 # usage: scripts/idle_power.sh [limit_percent]
 # netlists, parasitics and windows can be replaced with PAIR_NETLIST, TOP_NETLIST,
 # PAIR_SPEF, TOP_SPEF (empty for none), PAIR_LIB, LOAD_WINDOW and IDLE_WINDOW ("start end" in ns),
-# the testbench folder tb with POWER_BENCH and its cases with POWER_CASES
+# the testbench folder tb with POWER_BENCH and its cases with POWER_CASES, the core period
+# of 10 ns with POWER_PERIOD_NS, and POWER_GRADE=111 reads the constraints of that speed grade
 cd "$(dirname "$0")/.."
 
 fail() {
@@ -14,6 +15,10 @@ fail() {
 limit=${1:-15}
 case $limit in
   ''|*[!0-9.]*) fail "limit '$limit' is not a percentage" ;;
+esac
+period=${POWER_PERIOD_NS-10}
+case $period in
+  ''|*[!0-9.]*) fail "core period '$period' is not a figure in ns" ;;
 esac
 
 results=build/flow/results/ihp-sg13g2
@@ -83,6 +88,9 @@ sources="$work/bench.vlt $work/cells.v $bench/models/sg13g2_slgcp_1.v \
   $bench/elias_acs_tb.sv $bench/power_dump.sv"
 binary=$work/sim/elias_acs_power
 record="$sources${cases:+ +cases=$cases}"
+# another core period is part of the record, so that the workload and the
+# windows are simulated again
+[ $period = 10 ] || record="$record +period_ns=$period"
 stale=yes
 if [ -x $binary ] && [ "$(cat $work/sim/sources 2>/dev/null)" = "$record" ]; then
   stale=$(find $sources -newer $binary | head -1)
@@ -98,7 +106,7 @@ build_time=$(date +%s)
 echo "gate-level bench built in $((build_time - start_time)) s"
 
 # whole workload, which gives the windows
-plusargs="+test=workload +seed=4 +period_ns=10${cases:+ +cases=$cases}"
+plusargs="+test=workload +seed=4 +period_ns=$period${cases:+ +cases=$cases}"
 if [ ! -f $work/workload.log.done ]; then
   $binary $plusargs > $work/workload.log 2>&1
   grep -q "^BENCH PASS" $work/workload.log || fail "workload on the netlists: no BENCH PASS in $work/workload.log"

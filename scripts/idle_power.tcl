@@ -29,8 +29,12 @@ if {$level eq "elias_acs"} {
 # netlist, constraints and parasitics
 read_verilog $::env(POWER_NETLIST)
 link_design $level
-read_sdc constraints/${level}_func.sdc
-read_sdc constraints/${level}_interface.sdc
+set constraints $level
+if {[info exists ::env(POWER_GRADE)] && $::env(POWER_GRADE) ne ""} {
+  set constraints ${level}_$::env(POWER_GRADE)
+}
+read_sdc constraints/${constraints}_func.sdc
+read_sdc constraints/${constraints}_interface.sdc
 set_propagated_clock [all_clocks]
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 if {$spef ne ""} {

@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: scripts/loop_latency.sh [--mults 1|2] [--build rtl|netlist|both] [--test NAME] [--seed N] [--extra-stage]
 # LOOP_DIR replaces build/loop, LOOP_PAIR_NETLIST and LOOP_TOP_NETLIST the final netlists,
-# LOOP_RTL_LIST rtl/files.f, LOOP_BENCH the testbench folder tb and LOOP_CASES tests/cases
+# LOOP_RTL_LIST rtl/files.f, LOOP_BENCH the testbench folder tb, LOOP_CASES tests/cases and
+# LOOP_PERIOD_NS the core period of 10 ns
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,11 @@ if [ $mults = 1 ] && [ $run_netlist = yes ]; then
   run_netlist=no
 fi
 
+period=${LOOP_PERIOD_NS-10}
+case $period in
+  ''|*[!0-9.]*) fail "core period '$period' is not a figure in ns" ;;
+esac
+
 folder=${LOOP_DIR:-build/loop}/m$mults
 [ $extra_stage = yes ] && folder=${folder}_extra
 mkdir -p $folder || fail "cannot create $folder"
@@ -73,7 +79,7 @@ simulate() {
   local binary=$1
   local log=$2
   local start=$SECONDS
-  timeout 3600 $binary +test=$test_name +seed=$seed +mults=$mults +period_ns=10${LOOP_CASES:+ +cases=$LOOP_CASES} > $log 2>&1
+  timeout 3600 $binary +test=$test_name +seed=$seed +mults=$mults +period_ns=$period${LOOP_CASES:+ +cases=$LOOP_CASES} > $log 2>&1
   local status=$?
   echo "simulation of $test_name: $((SECONDS - start)) s, exit $status"
   grep -E '^(u_pair[0-3]  |LOOP FAIL|loop monitor|BENCH)' $log

@@ -1,8 +1,8 @@
 #!/bin/bash
 # the partition's timing model against flat timing, on the hand-off views
-# MODEL_CHECK_VIEWS replaces build/handoff, MODEL_CHECK_OUT build/model_check, and
+# MODEL_CHECK_VIEWS replaces build/handoff, MODEL_CHECK_OUT build/model_check,
 # MODEL_CHECK_TOP names a sign-off run whose netlist and parasitics replace the
-# top's views
+# top's views, and MODEL_CHECK_GRADE=111 reads the constraints of that speed grade
 cd "$(dirname "$0")/.."
 views=${MODEL_CHECK_VIEWS:-build/handoff}
 out=${MODEL_CHECK_OUT:-build/model_check}

@@ -32,6 +32,9 @@ proc insert_stage { loads stage_name } {
   $stage setPlacementStatus PLACED
   [$stage findITerm A] connect $net
   [$stage findITerm X] connect $link
+
+  # supplies first, because a dont-touch cell is skipped by later connects
+  global_connect
   $stage setDoNotTouch 1
   $link setDoNotTouch 1
   detailed_placement

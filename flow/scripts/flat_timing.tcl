@@ -1,5 +1,6 @@
 # timing of the whole block with both levels' netlists and parasitics, for one
-# corner and one mode: FLAT_CORNER, FLAT_MODE, FLAT_TOP, FLAT_PAIR, FLAT_REPORT
+# corner and one mode: FLAT_CORNER, FLAT_MODE, FLAT_TOP, FLAT_PAIR, FLAT_REPORT,
+# and FLAT_GRADE (111) for a speed grade's constraints
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,9 +25,13 @@ foreach instance $partitions {
 
 # the port budgets count from the built tree, so the clocks are propagated
 # before the interface constraints are read
-source constraints/elias_acs_$mode.sdc
+set constraints elias_acs
+if { [info exists ::env(FLAT_GRADE)] && $::env(FLAT_GRADE) ne "" } {
+  set constraints elias_acs_$::env(FLAT_GRADE)
+}
+source constraints/${constraints}_$mode.sdc
 set_propagated_clock [all_clocks]
-source constraints/elias_acs_interface.sdc
+source constraints/${constraints}_interface.sdc
 if { [info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne "" } {
   source $::env(FLAT_EXTRA_SDC)
 }
@@ -36,6 +41,51 @@ set failures 0
 proc line { text } {
   puts $::report $text
   puts $text
+}
+
+# The core clock must have the period that the level's locked limits give
+# for this mode, or a grade's layout could be timed at another grade's clock.
+set limits_file [open signoff/$constraints.limits.toml]
+set limits [read $limits_file]
+close $limits_file
+set limit_period ""
+foreach block [lrange [split [string map {"\[\[timing.clock\]\]" \x01} $limits] \x01] 1 end] {
+  if { [regexp {name = "([^"]+)"} $block -> name] && [regexp {modes = \[([^\]]*)\]} $block -> modes]
+       && [regexp {period_ns = ([0-9.]+)} $block -> period]
+       && ($name eq "core_clk" || $name eq "*") && [string first "\"$mode\"" $modes] >= 0 } {
+    set limit_period $period
+    break
+  }
+}
+set timed_period [get_property [get_clocks core_clk] period]
+if { $limit_period eq "" } {
+  line "FLAT TIMING FAIL $corner $mode: signoff/$constraints.limits.toml gives no core_clk period for $mode"
+  incr failures
+} elseif { abs($timed_period - $limit_period) > 1e-6 } {
+  line [format "FLAT TIMING FAIL %s %s: core_clk timed at %.3f ns, the limits give %.3f ns" $corner $mode $timed_period $limit_period]
+  incr failures
+} else {
+  line [format "%-5s %-5s core_clk %.3f ns, as signoff/%s.limits.toml gives" $corner $mode $timed_period $constraints]
+}
+
+# and the sign-off runs that extracted both layouts must have timed them at
+# the same functional period
+if { $mode eq "func" } {
+  foreach run [list $::env(FLAT_TOP) $::env(FLAT_PAIR)] {
+    set run_period ""
+    if { [file exists $run/report.json] } {
+      set report_file [open $run/report.json]
+      regexp {"period_ns": ([0-9.]+)} [read $report_file] -> run_period
+      close $report_file
+    }
+    if { $run_period eq "" } {
+      line "FLAT TIMING FAIL $corner $mode: $run/report.json gives no period_ns"
+      incr failures
+    } elseif { abs($timed_period - $run_period) > 1e-6 } {
+      line [format "FLAT TIMING FAIL %s %s: %s was signed off at %.3f ns" $corner $mode $run $run_period]
+      incr failures
+    }
+  }
 }
 
 # whole block

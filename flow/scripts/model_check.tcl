@@ -41,7 +41,11 @@ switch $view {
 # the port budgets count from the built tree, so the clocks are propagated
 # before the interface constraints are read
 set level [expr {$view eq "partition" ? "acs_pair" : "elias_acs"}]
-source constraints/${level}_$mode.sdc
+set constraints $level
+if { [info exists ::env(MODEL_CHECK_GRADE)] && $::env(MODEL_CHECK_GRADE) ne "" } {
+  set constraints ${level}_$::env(MODEL_CHECK_GRADE)
+}
+source constraints/${constraints}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The top's port budgets count from a register near the mean clock arrival,
@@ -51,7 +55,7 @@ set_propagated_clock [all_clocks]
 set references $::env(CHECK_REFERENCES)
 switch $view {
   model {
-    source constraints/${level}_interface.sdc
+    source constraints/${constraints}_interface.sdc
     set file [open $references w]
     foreach key [array names ::clock_arrival::chosen] {
       puts $file [split $key ,]
@@ -62,17 +66,36 @@ switch $view {
     set file [open $references]
     set chosen [split [string trim [read $file]] "\n"]
     close $file
-    set file [open constraints/${level}_interface.sdc]
-    set text [read $file]
-    close $file
+
+    # A grade's interface file sources the release's, so the project's own
+    # files are read in line before the reference registers replace the mean.
+    proc constraint_text { path } {
+      set file [open $path]
+      set lines [split [read $file] "\n"]
+      close $file
+      set text {}
+      foreach line $lines {
+        if { [regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner] } {
+          set line [constraint_text $inner]
+        }
+        lappend text $line
+      }
+      return [join $text "\n"]
+    }
+    set text [constraint_text constraints/${constraints}_interface.sdc]
     foreach line $chosen {
       lassign $line clock pin
-      set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+      set mean "\[at_mean_arrival $clock\]"
+      if { [string first $mean $text] < 0 } {
+        puts "Error: $mean is not in constraints/${constraints}_interface.sdc"
+        exit 1
+      }
+      set text [string map [list $mean "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
     }
     eval $text
   }
   partition {
-    source constraints/${level}_interface.sdc
+    source constraints/${constraints}_interface.sdc
   }
 }
 

@@ -1,5 +1,6 @@
 # timing view of one corner and the abstract of a level, or with VIEW_MODE
-# the constraints of one mode as resolved on the layout
+# the constraints of one mode as resolved on the layout, from the files that
+# VIEW_CONSTRAINTS names (a speed grade's) or else the level's own
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
@@ -15,11 +16,15 @@ if { [env_var_exists_and_non_empty VIEW_SPEF] } {
 # constraints of one mode
 if { [env_var_exists_and_non_empty VIEW_MODE] } {
   set mode $::env(VIEW_MODE)
+  set constraints $::env(DESIGN_NAME)
+  if { [env_var_exists_and_non_empty VIEW_CONSTRAINTS] } {
+    set constraints $::env(VIEW_CONSTRAINTS)
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_spef $extracted
-  read_sdc constraints/$::env(DESIGN_NAME)_$mode.sdc
+  read_sdc constraints/${constraints}_$mode.sdc
   set_propagated_clock [all_clocks]
-  read_sdc constraints/$::env(DESIGN_NAME)_interface.sdc
+  read_sdc constraints/${constraints}_interface.sdc
   write_sdc -no_timestamp -digits 4 $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
   exit
 }
