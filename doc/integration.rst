@@ -627,6 +627,60 @@ gates. Those are timed by the partition's own sign-off (route-2: setup
 both modes together, without case analysis, so the same arcs serve ``func``
 and ``shift``.
 
+The 111 MHz grade
+-----------------
+
+The grade runs ``core_clk`` at 9.000 ns with the same ports, pins, outlines,
+supply pins, scan chains and resets as release 1.2, so everything above
+holds for it except the figures given here. ``make signoff-111`` builds it
+and ``make handoff-111`` writes its views into ``build/handoff-111`` under
+the same file names as the release's. The constraints of each mode carry
+the 9.000 ns period. The capture clock, scan shift and the top's budgets to
+the channelizer and the payload processor are unchanged. Measured figures
+are from run grade-3 (runs/grade-3.rst).
+
+.. list-table:: Budgets of ``acs_pair`` in the grade (``func``, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Budget (max / min)
+     - Setup slack, slow
+     - Hold slack, slow / fast
+   * - ``cmd_in_*``
+     - input delay 4.0 / 0.0 ns
+     - 3.206 ns
+     - 0.280 / 0.076 ns
+   * - ``err_in_*``
+     - input delay 4.0 / 0.0 ns
+     - 2.735 ns
+     - 0.375 / 0.098 ns
+   * - ``cmd_out_*``
+     - output delay 5.0 / 0.0 ns
+     - 1.979 ns
+     - 0.536 / 0.191 ns
+   * - ``err_out_*``
+     - output delay 5.0 / 0.0 ns
+     - 1.429 ns
+     - 0.726 / 0.240 ns
+   * - ``psum_*``
+     - output delay 6.0 / 0.0 ns
+     - 1.730 ns
+     - 0.407 / 0.134 ns
+   * - ``scan_in*``, ``scan_en``, ``scan_mode``
+     - input delay 4.0 / 0.0 ns
+     - 3.500 ns
+     - 0.334 / 0.080 ns
+   * - ``scan_out*``
+     - output delay 4.0 / 0.0 ns
+     - 3.133 ns
+     - 0.815 / 0.277 ns
+
+The chain outputs are also held to a transition of 0.400 ns, below the
+0.475 ns that the next partition's slow view allows at its inputs. The
+partition's insertion delay from the clock pin, with the driver and late
+derate, is 1.607 to 2.103 ns (mean 1.802 ns) at the slow corner and 0.680
+to 0.880 ns at the fast corner.
+
 Known limits
 ------------
 

@@ -12,6 +12,19 @@ acs_pair,setup_slack_ns,0.56451
 acs_pair,synth_cells,17524
 acs_pair,timed_endpoints,7951
 acs_pair,wire_length_um,774680
+acs_pair_111,cell_area_um2,260764
+acs_pair_111,core_area_um2,1.05462e+06
+acs_pair_111,die_area_um2,1.09911e+06
+acs_pair_111,excepted_endpoints,2918
+acs_pair_111,exceptions,8
+acs_pair_111,hold_slack_ns,0.065787
+acs_pair_111,max_delays_ns,49
+acs_pair_111,period_ns,9
+acs_pair_111,power_mw,19.9913
+acs_pair_111,setup_slack_ns,0.383884
+acs_pair_111,synth_cells,17524
+acs_pair_111,timed_endpoints,7951
+acs_pair_111,wire_length_um,763515
 elias_acs,bench_idle_end_ns,6.9161e+06
 elias_acs,bench_idle_start_ns,3.1871e+06
 elias_acs,bench_load_end_ns,1.3056e+06
@@ -30,6 +43,24 @@ elias_acs,setup_slack_ns,1.2935
 elias_acs,synth_cells,30696
 elias_acs,timed_endpoints,26022
 elias_acs,wire_length_um,1.8017e+06
+elias_acs_111,bench_idle_end_ns,6.91607e+06
+elias_acs_111,bench_idle_start_ns,3.14867e+06
+elias_acs_111,bench_load_end_ns,1.26307e+06
+elias_acs_111,bench_load_start_ns,919873
+elias_acs_111,bench_sweep_cycles,528
+elias_acs_111,cell_area_um2,598707
+elias_acs_111,core_area_um2,5.88888e+06
+elias_acs_111,die_area_um2,6.08766e+06
+elias_acs_111,excepted_endpoints,8054
+elias_acs_111,exceptions,10
+elias_acs_111,hold_slack_ns,0.050788
+elias_acs_111,max_delays_ns,49
+elias_acs_111,period_ns,9
+elias_acs_111,power_mw,85.214
+elias_acs_111,setup_slack_ns,0.60779
+elias_acs_111,synth_cells,30803
+elias_acs_111,timed_endpoints,26058
+elias_acs_111,wire_length_um,1.81952e+06
 elias_acs_rejects,bench_idle_end_ns,6.91611e+06
 elias_acs_rejects,bench_idle_start_ns,3.18708e+06
 elias_acs_rejects,bench_load_end_ns,1.3056e+06

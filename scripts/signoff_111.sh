@@ -24,9 +24,11 @@ step() {
   fi
 }
 
+# SIGNOFF_RECORD=1 writes the runs' figures into runs/signoff.csv, as the
+# first run of a configuration must
 run_signoff() {
   local out=$logs/$(basename $2).out
-  signoff run $1 --out $2 -j ${SIGNOFF_CORES:-8} | tee $out
+  signoff run $1 --out $2 -j ${SIGNOFF_CORES:-8} ${SIGNOFF_RECORD:+--record} | tee $out
 }
 
 # only SIGNOFF PASS signs the partition off
