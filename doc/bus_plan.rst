@@ -363,3 +363,86 @@ Every bus closes. The tightest functional hold is the error bus into
 ``u_pair0`` at +0.191 ns (+0.231 ns on route-9). The tightest setup
 outside scan is the partial sum of ``u_pair0`` at +5.828 ns (+5.912 ns on
 route-9).
+
+The 111 MHz grade
+-----------------
+
+The grade at 9.0 ns keeps the buses, layers, tracks and repeater places
+above, because its top is built by the same scripts on the same outlines
+and pins. The figures below are measured on its routed layout (run grade-3,
+``make bus-report-111``, excerpt in ``runs/grade-3/bus_lengths.txt``) and
+by its flat timing at 9.0 ns (``runs/grade-3/flat_timing.txt``). Each bus
+still takes one cycle: every command and error hop and every partial sum is
+taken by exactly one register.
+
+.. list-table:: Longest bit of each bus in the grade
+   :header-rows: 1
+
+   * - Bus
+     - ``u_pair0``
+     - ``u_pair1``
+     - ``u_pair2``
+     - ``u_pair3``
+   * - command, path / longest wire (um), repeaters
+     - 573 / 573, 0
+     - 45 / 41, 1
+     - 41 / 41, 1
+     - 41 / 41, 0
+   * - error, path / longest wire (um), repeaters
+     - 151 / 151, 0
+     - 41 / 41, 0
+     - 41 / 41, 0
+     - 41 / 41, 0
+   * - partial sum, path / longest wire (um), repeaters
+     - 313 / 170, 3
+     - 2062 / 1085, 3
+     - 3155 / 2139, 2
+     - 4180 / 2924, 2
+   * - partial sum, TopMetal2 on the longest bit (um)
+     - 0
+     - 939
+     - 1911
+     - 2861
+   * - ``core_clk``, path (um) and buffers from the root
+     - 2161, 3
+     - 3207, 4
+     - 4196, 5
+     - 4197, 5
+
+.. list-table:: Bus slack in the grade at 9.0 ns (setup at slow, hold at fast)
+   :header-rows: 1
+
+   * - Instance
+     - Command, setup / hold (ns)
+     - Error, setup / hold (ns)
+     - Partial sum, setup / hold (ns)
+     - Scan (``func``), setup / hold (ns)
+   * - ``u_pair0``
+     - 6.367 / 0.271
+     - 6.049 / 0.265
+     - 4.927 / 0.695
+     - 2.314 / 0.346
+   * - ``u_pair1``
+     - 5.852 / 0.454
+     - 5.190 / 0.316
+     - 5.701 / 0.538
+     - 1.972 / 0.385
+   * - ``u_pair2``
+     - 5.849 / 0.467
+     - 5.188 / 0.329
+     - 5.406 / 0.469
+     - 1.716 / 0.471
+   * - ``u_pair3``
+     - 5.693 / 0.355
+     - 5.032 / 0.387
+     - 5.206 / 0.462
+     - 1.455 / 0.471
+
+Every bus closes at 9.0 ns. The tightest functional setup is the partial sum
+of ``u_pair0`` at +4.927 ns, whose valid bit also feeds a synthesis clock
+gate in the top, and the tightest hold is the error bus into ``u_pair0`` at
++0.265 ns. The partitions' mean clock arrivals at the slow corner are
+2.291, 2.486, 2.676 and 2.695 ns, so the trunk hops are 0.195, 0.190 and
+0.019 ns, inside the bound of about 1.1 ns that the 6.0 ns partial-sum
+budget allows (Elias-ACS specification, 111 MHz grade). In ``shift`` every
+bus has more than 31 ns of setup slack and the same hold.

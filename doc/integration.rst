@@ -681,6 +681,23 @@ partition's insertion delay from the clock pin, with the driver and late
 derate, is 1.607 to 2.103 ns (mean 1.802 ns) at the slow corner and 0.680
 to 0.880 ns at the fast corner.
 
+The grade's timing model was compared with flat timing by the model check
+on the grade's hand-off views. Every row of every port group, instance,
+mode and corner is within 30 ps: the most optimistic is the partial-sum
+hold of ``u_pair1`` at the slow corner (0.030 ns), and the model is
+pessimistic by up to 0.407 ns on the chain inputs. The check still fails,
+because the top presents faster edges at the chain inputs than the views
+were characterized with (0.036 ns against 0.070 ns at ``err_in`` at the
+slow corner), so the hold arcs at those pins are taken at a slower edge
+than the top gives. The grade's partition drives its chain outputs with
+sg13g2_buf_8, and the views still use the transitions measured on release
+1.2's top. This is open (runs/grade-3.rst).
+
+``make handoff-111`` writes the same 22 files as ``make handoff``, in
+``build/handoff-111``, from the grade's final layouts. Both levels'
+constraints carry the 9.000 ns period, and the partition's carry the
+grade's budgets and the transition limit of its chain outputs.
+
 Known limits
 ------------
 

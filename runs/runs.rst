@@ -390,3 +390,29 @@ table.
      - 19,456
      - 749,594
      - grade-2
+   * - grade-3
+     - ``acs_pair``
+     - 64d1a10, at 9.0 ns
+     - GDS in the working build, SIGNOFF PASS, release bars pass
+     - 0
+     - 0
+     - +0.384
+     - +0.066
+     - 0
+     - 0
+     - 19,430
+     - 749,594
+     - grade-3
+   * - grade-3
+     - ``elias_acs``
+     - 9f0e4e3 (patch), at 9.0 ns
+     - GDS with hold repair in the working build, SIGNOFF OPEN (mutants)
+     - 0
+     - 0
+     - +0.608
+     - +0.051
+     - 0
+     - 0
+     - 33,000
+     - 651,655
+     - grade-3

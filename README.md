@@ -25,6 +25,9 @@ IR, record and its planted faults. It is open on its mutant bar (the same
 fault of the command as release 1.1) and on its nets-rerouted goal (1146
 against 700).
 
+The 111 MHz grade (below) gives SIGNOFF PASS for its partition and
+SIGNOFF OPEN for its top on the same mutant row.
+
 The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
 PASS and passes its release bars. Release 1.1's top `elias_acs` and the ECO
 `elias_acs_rejects` give SIGNOFF OPEN. Every check passes except the mutant
@@ -69,6 +72,54 @@ routed top. Sign-off excerpts are in runs/release-1.2/.
 | ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 | runs/release-1.2.rst, runs/rejects-2.rst |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
+## The 111 MHz grade
+
+A second speed grade runs `core_clk` at 9.0 ns (111 MHz) with release
+1.2's sources, so its function, loop latency and sweep are release 1.2's.
+Both levels are implemented again from synthesis in the flow variant
+`g111` (`make signoff-111`, `make handoff-111`), with the same outlines,
+pins, memories and grid. Against release 1.2's scripts the grade's
+partition adds delay stages in front of the slot memories' read registers
+after the tree and sg13g2_buf_8 port buffers on the chain outputs
+(runs/grade-1.rst to runs/grade-3.rst). Its sign-off configurations are
+signoff/acs_pair_111.toml and signoff/elias_acs_111.toml with their locked
+limits. The grade has not yet been built from a fresh clone as a release:
+the figures below come from run grade-3 in the working build (flow of commit
+f685282, sign-off and own checks at a7586d1), runs/grade-3.rst.
+
+| Target | Required | Release 1.2 (10 ns, runs/release-1.2.rst) | 111 MHz grade (9 ns, grade-3) |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS, and `--release` PASS | `acs_pair` PASS, `--release` PASS | `acs_pair_111` PASS (29 checks), `--release` PASS (30 checks) |
+| top sign-off | SIGNOFF PASS, or OPEN only on a 'tool:' mutants row backed by the output comparison | ECO OPEN on mutants (tool) and nets_rerouted | `elias_acs_111` OPEN on mutants alone (tool), 30 checks pass; the same 6 survivors and 2 control survivors as release 1.2, all 480 output comparisons equal |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns, top +1.295 ns | `acs_pair` +0.384 ns, top +0.608 ns |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns, top +0.046 ns | `acs_pair` +0.066 ns, top +0.051 ns |
+| flat timing across both levels | closes in both modes at both corners, every bus positive | setup +0.565, hold +0.046 ns | closes in both modes at both corners: setup +0.384 ns (slow), hold +0.051 ns (fast), every bus positive (partial sum of `u_pair0` +4.927 ns least) |
+| partition timing model | within 30 ps of flat timing | 0.023 ns at most | every row within 30 ps (0.030 ns at most); the check **fails** on the transition range at the chain inputs (open, `model_check_111`) |
+| loop latency | 13 (at most 16), equal in all four | 13 | 13 in all four, RTL and final netlists |
+| idle standard-cell power | at most 15% of full load | 6.5% / 6.7% | `acs_pair` 6.5%, top 6.3% |
+| static IR drop | at most 1.5% a level | 0.086% / 0.077% | 0.096% / 0.090% |
+| scan shift, four-state, layout checks | pass | pass | pass (four-state on the final netlists) |
+| DRC, LVS, routing, antennas, electrical | clean at both levels | clean | clean |
+
+Closed for the grade: its constraints with the partition's budgets
+re-derived for 9.0 ns (specification, 111 MHz grade), the review of its
+timing plan (doc/design_review.rst, R6-1 to R6-8), both levels to GDS, both
+sign-offs, the hand-off views (`make handoff-111`) and every own check but
+one; `make signoff-111` gave 11 of 12 steps passing
+(runs/grade-3/make_signoff_111.txt). Open: the model check's transition
+range at the chain inputs (`model_check_111` in signoff/pending: the
+grade's faster output buffers give faster edges than the views were made
+with, while every model row is within 30 ps), the top's mutant bar
+(`elias_acs_111:mutants`, the same fault of the command as release 1.2),
+and release 1.3, the grade's build from a fresh clone with its `--release`
+runs, which has not been made.
+
+CI checks the grade's configurations (`lock`, `design`) and places the
+grade's partition for `signoff run --early`. It leaves out the grade's
+bench, mutants and coverage, which are the same RTL and bench as release
+1.2's and run there at 10 ns, and the grade's layout, which takes over an
+hour; `make signoff-111` runs them.
+
 ## What is closed and what is open
 
 Closed: specification, interface, integration notes, bus plan and review
@@ -88,7 +139,7 @@ the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
 test case `rejects`, sign-off configuration and release build from a fresh
-clone, with the output comparison of its mutant survivors; CI (13 steps in 9:42 on a clean clone of dc30239 with an empty HOME).
+clone, with the output comparison of its mutant survivors; CI (17 steps in 10:28 on a clean clone of a7586d1 with an empty HOME, with the grade's own checks running beside it).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
@@ -115,6 +166,15 @@ Open, listed in signoff/pending:
   only the held nets in the way. It left one violation, whose repair with
   every net free gave 1180 (runs/rejects-2.rst), and release 1.2 uses the
   default routing.
+
+- `elias_acs_111:mutants` (the same fault of the command, same draw and
+  survivors, on the 111 MHz grade's top); the output comparison finds all
+  480 runs equal.
+- `model_check_111`: the grade's model check fails on the transition range
+  at the chain inputs, which the grade's sg13g2_buf_8 output buffers make
+  faster than the views were characterized with. Every model row is within
+  30 ps. A boundary file measured on the grade's top would rewrite the views
+  and rebuild the grade's top.
 
 Open and not in signoff/pending: the release bars of the ECO's
 configuration (`--release`) fail on its two open rows, since nothing may be
@@ -202,6 +262,9 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make eco` | the release 1.2 ECO on release 1.1's top: applies eco/rejects.patch to build/eco/rejects, synthesizes it and runs flow/scripts/eco_function.tcl; with `ECO_ROUTE=held` the touched nets are routed with every other net's wiring held (runs/rejects-2.rst) |
 | `make signoff` | `make route` and `make eco`, then signoff of the partition, release 1.1's top and the ECO, the project's own checks on the ECO, the hand-off and the model check (scripts/signoff.sh); outside CI |
 | `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the ECO |
+| `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
+| `make handoff-111` | the grade's views in build/handoff-111, under the release's file names |
+| `make check-layout-111`, `make bus-report-111` | the layout checks and the bus report on the grade's final layouts |
 | `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
