@@ -271,8 +271,8 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - The specification (111 MHz grade) names the path and requires the
        grade's tree to clock the read registers no earlier than the memory.
        Every grade run record gives its slack.
-     - runs/grade-1.rst and later grade records, the partition's sign-off
-       slack
+     - runs/grade-1.rst to runs/grade-3.rst: +0.310 ns in grade-1, +0.45 ns
+       once the read registers were delayed (grade-2 and grade-3)
    * - R6-2
      - The plan names no flat timing, loop latency or idle power run for the
        grade, and the flat timing script read the 10 ns constraints, under
@@ -282,7 +282,8 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - The three runs are part of the grade's sign-off script, the own
        checks take the grade's constraints, and flat timing fails when the
        period it timed differs from the level's locked limits.
-     - ``make signoff-111``, runs/release-1.3.rst
+     - ``make signoff-111`` (runs/grade-3.rst), and the flat timing script
+       seen to fail on release 1.2's runs with the grade's constraints
    * - R6-3
      - The top's margin at 9 ns is +0.295 ns and not +0.325 ns, because the
        worst path is the maximum-delay bound of ``core_rst_n`` into
