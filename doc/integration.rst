@@ -690,8 +690,12 @@ because the top presents faster edges at the chain inputs than the views
 were characterized with (0.036 ns against 0.070 ns at ``err_in`` at the
 slow corner), so the hold arcs at those pins are taken at a slower edge
 than the top gives. The grade's partition drives its chain outputs with
-sg13g2_buf_8, and the views still use the transitions measured on release
-1.2's top. This is open (runs/grade-3.rst).
+sg13g2_buf_8, and those views used the transitions measured on release
+1.2's top. The grade's views are now written with a boundary file of their
+own (``flow/acs_pair_111/boundary.tcl``), which includes grade-3's
+transitions, and with it the check passes on grade-3's top. The top rebuilt
+with those views has not been signed off, so the item is open
+(runs/grade-3.rst).
 
 ``make handoff-111`` writes the same 22 files as ``make handoff``, in
 ``build/handoff-111``, from the grade's final layouts. Both levels'

@@ -30,12 +30,12 @@ $(eval $(call stage,g111-pair-route,$(G111_PAIR_RESULTS)/4_cts.odb $(G111_PAIR_L
 $(eval $(call stage,g111-pair-final,$(G111_PAIR_RESULTS)/5_route.odb $(G111_PAIR_LATE),$(STAMPS)/g111-pair-route.done,\
 	$(G111_PAIR) NUM_CORES=$(ROUTE_CORES) do-finish do-gds))
 G111_PAIR_EXTRACTION = build/signoff-g111-pair-views
-$(eval $(call stage,g111-pair-views,$(G111_PAIR_RESULTS)/6_final.odb signoff/acs_pair_111.toml $(G111_PAIR_SDC) flow/scripts/write_views.tcl flow/acs_pair/boundary.tcl flow/scripts/pin_antenna.py scripts/check_abstract.sh,$(STAMPS)/g111-pair-final.done,\
+$(eval $(call stage,g111-pair-views,$(G111_PAIR_RESULTS)/6_final.odb signoff/acs_pair_111.toml $(G111_PAIR_SDC) flow/scripts/write_views.tcl flow/acs_pair_111/boundary.tcl flow/acs_pair/boundary_groups.tcl flow/scripts/pin_antenna.py scripts/check_abstract.sh,$(STAMPS)/g111-pair-final.done,\
 	signoff run signoff/acs_pair_111.toml --only parasitics --out $(G111_PAIR_EXTRACTION) -j $(ROUTE_CORES) && \
 	mkdir -p $(G111_VIEWS) && for corner in $(CORNER_RC); do \
 	$(G111_PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$$${corner%:*} CORNERS=$$$${corner%:*} \
 	VIEW_SOURCE=6_final VIEWS_DIR=$(G111_VIEWS) VIEW_SPEF=$(G111_PAIR_EXTRACTION)/parasitics/$$$${corner#*:}.spef \
-	VIEW_BOUNDARY=flow/acs_pair/boundary.tcl > /dev/null || exit 1; done && \
+	VIEW_BOUNDARY=flow/acs_pair_111/boundary.tcl > /dev/null || exit 1; done && \
 	$(G111_PAIR) run RUN_SCRIPT=flow/scripts/pin_antenna.py RUN_LOG_NAME_STEM=views_antenna \
 	ANTENNA_ODB=$(G111_PAIR_RESULTS)/6_final.odb ABSTRACT_LEF=$(G111_VIEWS)/acs_pair.lef ANTENNA_LEF=$(G111_VIEWS)/acs_pair.lef > /dev/null && \
 	scripts/check_abstract.sh $(G111_VIEWS)/acs_pair.lef))

@@ -174,10 +174,19 @@ top now presents edges at the chain inputs faster than the views were
 characterized with (0.059 ns against 0.065 ns at ``cmd_in``, 0.036 ns
 against 0.070 ns at ``err_in``, slow corner), because the grade's output
 buffers are sg13g2_buf_8, while the views still use release 1.2's measured
-transitions (``flow/acs_pair/boundary.tcl``). The fix is a boundary file of
-the grade's own, measured on its top by ``scripts/boundary_slews.sh``. It
-rewrites the views and so rebuilds the grade's top, which did not fit in
-this run; the item stands in signoff/pending as ``model_check_111``.
+transitions (``flow/acs_pair/boundary.tcl``).
+
+The fix is a boundary file of the grade's own,
+``flow/acs_pair_111/boundary.tcl``, written by ``scripts/boundary_slews.sh``
+(``BOUNDARY_FILE``) from release 1.2's ranges widened by grade-3's measured
+transitions. The fastest slow-corner edges it allows are now 0.050 ns at
+``cmd_in`` and 0.030 ns at ``err_in``. The grade's views stage reads it.
+The views written with it, on grade-3's partition, were checked against
+grade-3's top and hand-off in a scratch folder: the model check then passes,
+with the same rows (``model_check_grade_boundary.txt``). The views differ
+from those that grade-3's top was built with, so the grade's top is rebuilt
+by the next ``make route-111``. That rebuild and its sign-off have not been
+run, and ``model_check_111`` stays in signoff/pending until they have.
 
 Not run on grade-3: the top's ``--release`` run (it fails on the mutant row,
 as release 1.2's does), the kit's stricter antenna deck, and any build of

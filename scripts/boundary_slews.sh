@@ -2,12 +2,13 @@
 # transitions that the top presents at the partitions' pins, from the hand-off
 # views; writes flow/acs_pair/boundary.tcl, or with --check fails when the
 # layout presents a transition outside the range that the views were made with
-# BOUNDARY_VIEWS replaces build/handoff, BOUNDARY_OUT build/boundary, and
-# BOUNDARY_RUN names the run in the written file
+# BOUNDARY_VIEWS replaces build/handoff, BOUNDARY_OUT build/boundary and
+# BOUNDARY_FILE the boundary file (a speed grade's), and BOUNDARY_RUN names
+# the run in the written file
 cd "$(dirname "$0")/.."
 views=${BOUNDARY_VIEWS:-build/handoff}
 out=${BOUNDARY_OUT:-build/boundary}
-boundary=flow/acs_pair/boundary.tcl
+boundary=${BOUNDARY_FILE:-flow/acs_pair/boundary.tcl}
 mkdir -p $out
 rm -f $out/*.txt
 

@@ -147,7 +147,8 @@ wait
 
 # the partition's views come from the hand-off, the top's from its sign-off
 step model-check env MODEL_CHECK_VIEWS=build/handoff-111 MODEL_CHECK_TOP=$top_signoff \
-  MODEL_CHECK_OUT=build/model_check-111 MODEL_CHECK_GRADE=111 scripts/model_check.sh
+  MODEL_CHECK_OUT=build/model_check-111 MODEL_CHECK_GRADE=111 BOUNDARY_FILE=flow/acs_pair_111/boundary.tcl \
+  scripts/model_check.sh
 
 verdicts=$(for result in $logs/*.result; do head -n 1 $result; done)
 passed=$(echo "$verdicts" | grep -c "^pass ")

@@ -173,8 +173,9 @@ Open, listed in signoff/pending:
 - `model_check_111`: the grade's model check fails on the transition range
   at the chain inputs, which the grade's sg13g2_buf_8 output buffers make
   faster than the views were characterized with. Every model row is within
-  30 ps. A boundary file measured on the grade's top would rewrite the views
-  and rebuild the grade's top.
+  30 ps. The grade now has its own boundary file, with which views written
+  on grade-3's partition pass the check against grade-3's top; the top
+  rebuilt with those views has not been signed off (runs/grade-3.rst).
 
 Open and not in signoff/pending: the release bars of the ECO's
 configuration (`--release`) fail on its two open rows, since nothing may be
