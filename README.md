@@ -85,7 +85,10 @@ after the tree and sg13g2_buf_8 port buffers on the chain outputs
 signoff/acs_pair_111.toml and signoff/elias_acs_111.toml with their locked
 limits. The grade has not yet been built from a fresh clone as a release:
 the figures below come from run grade-3 in the working build (flow of commit
-f685282, sign-off and own checks at a7586d1), runs/grade-3.rst.
+f685282, sign-off and own checks at a7586d1), runs/grade-3.rst. Since
+commit 9a240ec the grade's partition views are written with a boundary file
+of the grade's own, so `make signoff-111` at the head rebuilds the top with
+new views; that rebuild has not been signed off.
 
 | Target | Required | Release 1.2 (10 ns, runs/release-1.2.rst) | 111 MHz grade (9 ns, grade-3) |
 |---|---|---|---|
