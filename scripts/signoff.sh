@@ -6,23 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 logs=build/signoff-logs
-mkdir -p $logs
-rm -f $logs/*.result
-
-step() {
-  local name=$1
-  shift
-  local log=$logs/$name.log
-  local start=$SECONDS
-  if "$@" > $log 2>&1; then
-    echo "pass  $name ($((SECONDS - start)) s)" | tee $logs/$name.result
-  else
-    {
-      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-      tail -n 15 $log
-    } | tee $logs/$name.result
-  fi
-}
+source scripts/steps.sh
 
 # only SIGNOFF PASS signs a level off
 verdict() {
@@ -72,10 +56,4 @@ wait
 # the partition's views come from the hand-off, the top's from its sign-off
 step model-check env MODEL_CHECK_TOP=$rejects_signoff scripts/model_check.sh
 
-verdicts=$(for result in $logs/*.result; do head -n 1 $result; done)
-passed=$(echo "$verdicts" | grep -c "^pass ")
-failed=$(echo "$verdicts" | grep -c "^FAIL ")
-failures=$(echo "$verdicts" | awk '$1 == "FAIL" { printf " %s", $2 }')
-echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 14 ]
+summary 14

@@ -6,23 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 logs=build/signoff-111-logs
-mkdir -p $logs
-rm -f $logs/*.result
-
-step() {
-  local name=$1
-  shift
-  local log=$logs/$name.log
-  local start=$SECONDS
-  if "$@" > $log 2>&1; then
-    echo "pass  $name ($((SECONDS - start)) s)" | tee $logs/$name.result
-  else
-    {
-      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-      tail -n 15 $log
-    } | tee $logs/$name.result
-  fi
-}
+source scripts/steps.sh
 
 # SIGNOFF_RECORD=1 writes the runs' figures into runs/signoff.csv, as the
 # first run of a configuration must
@@ -150,10 +134,4 @@ step model-check env MODEL_CHECK_VIEWS=build/handoff-111 MODEL_CHECK_TOP=$top_si
   MODEL_CHECK_OUT=build/model_check-111 MODEL_CHECK_GRADE=111 BOUNDARY_FILE=flow/acs_pair_111/boundary.tcl \
   scripts/model_check.sh
 
-verdicts=$(for result in $logs/*.result; do head -n 1 $result; done)
-passed=$(echo "$verdicts" | grep -c "^pass ")
-failed=$(echo "$verdicts" | grep -c "^FAIL ")
-failures=$(echo "$verdicts" | awk '$1 == "FAIL" { printf " %s", $2 }')
-echo "failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 12 ]
+summary 12
