@@ -142,7 +142,7 @@ the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
 test case `rejects`, sign-off configuration and release build from a fresh
-clone, with the output comparison of its mutant survivors; CI (17 steps in 9:38 on a clean clone of 9a240ec with an empty HOME).
+clone, with the output comparison of its mutant survivors; CI (17 steps in 9:38 on a clean clone of 2fc82e3 with an empty HOME, with a flow build running beside it).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
