@@ -173,8 +173,10 @@ Payload byte j (0 first) is in word 1 + j / 4 at bits 8(j mod 4) + 7 to
 8(j mod 4). Bytes past the length in the last word are 0. An AIS payload is
 the frame without its FCS, each byte with its first received bit in bit 0.
 
-A status message ends every job. Its payload word holds four counts since the
-previous status message, each saturating at 255:
+A status message ends every job that the sequencer takes. A waiting job that
+is dropped writes none, and its sources are counted as abandoned towards the
+next status message. The payload word holds four counts since the previous
+status message, each saturating at 255:
 
 .. list-table:: Status word
    :header-rows: 1
@@ -219,7 +221,8 @@ Where requests meet
      - Outcome
    * - Two copies of one message (same payload length and FCS) in one job,
        from two phases or two sources
-     - the first in the order above is written, the later one suppressed
+     - the first in the order above is written, and the later one is
+       suppressed and not counted, also when it would not fit in the queue
    * - A message that does not fit whole in the queue
      - dropped and counted; its key is not entered, so a later copy in the
        same job is written if it fits
@@ -227,7 +230,9 @@ Where requests meet
      - messages keep being dropped and counted; the engine does not stall
    * - Instants of both channels arrive together
      - covariance serves them in arrival order, each for 74 cycles; sample
-       commands follow the same order
+       commands follow the same order. Under a stream without gaps the
+       block takes one instant every 78 ``core_clk`` cycles on average
+       (single intervals 77 to 81)
    * - A column read of the sequencer and an instant's read-modify-write of
        ``u_covar_mem``
      - the read-modify-write takes the port; the column read waits, at most

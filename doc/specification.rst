@@ -169,8 +169,10 @@ figure ``sweep_cycles`` therefore reads 528, within the limit of 540.
 
 The worst case per slot, both channels at S = 8 and K = ``KMAX``, is
 2 x 8 x 256 x 528 = 2.16 M cycles with two multipliers and
-2 x 8 x 128 x 1040 = 2.13 M cycles with one, plus about 300 cycles per source
-for the column read and seeds, against 2.67 M cycles in a slot of 26.67 ms.
+2 x 8 x 128 x 1040 = 2.13 M cycles with one, plus at most 23 cycles per
+source for the column read and seeds, and up to 148 more while the column
+read waits for the covariance port, against 2.67 M cycles in a slot of
+26.67 ms.
 
 Arithmetic
 ----------
@@ -259,8 +261,9 @@ consecutive ones:
   exactly six ones is a flag. Any other 0 is a data bit, which is ignored
   after an abort because the receiver is hunting.
 * At a flag, an open frame is closed, and a new frame is opened. The last
-  six data bits before a flag (its leading 0 and five ones) belong to the
-  flag and are not part of the frame.
+  six data bits before a flag belong to the flag and are not part of the
+  frame, also when the flag's leading 0 was taken as a stuffed bit. They are
+  then the last 1 before that 0 and the flag's first five ones.
 * While hunting, data bits are ignored.
 
 A closed frame is valid when its length L in bits is a multiple of 8 between
@@ -461,8 +464,8 @@ in which it is accessed.
 ``u_covar_mem`` has one port. The read-modify-write of an instant holds it
 for 74 cycles (reads at steps 0, 2 to 70 and writes at steps 3, 5 to 73),
 and has priority. The instant that carries a start flag skips the reads. The sequencer reads a column entry only in a
-cycle in which no read-modify-write holds the port, so it waits at most 148
-cycles when instants of both channels arrive together.
+cycle in which no read-modify-write holds the port, so under a stream
+without gaps, from one channel or both, it waits 74 to 148 cycles.
 
 Clocks and power
 ----------------
