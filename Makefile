@@ -139,11 +139,38 @@ $(eval $(call stage,rejects-eco,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_fina
 	) \
 	$(TOP) FLOW_VARIANT=rejects NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
+# The ingress flush mend is a second ECO, on release 1.2's routed top. Its
+# patch applies to a copy that already holds release 1.2's patch.
+FLUSH_TREE = build/eco/flush
+FLUSH_RESULTS = $(BUILD)/results/ihp-sg13g2/elias_acs/flush
+$(eval $(call stage,flush-source,eco/rejects.patch eco/flush.patch $(RTL) $(shell find model tb tests -type f | sort),,\
+	rm -rf $(FLUSH_TREE) && mkdir -p $(FLUSH_TREE) && cp -r rtl model tb tests $(FLUSH_TREE)/ && \
+	patch -s -p1 -d $(FLUSH_TREE) < eco/rejects.patch && patch -s -p1 -d $(FLUSH_TREE) < eco/flush.patch && \
+	sed 's|^rtl/|$(FLUSH_TREE)/rtl/|' $(FLUSH_TREE)/rtl/files.f > $(FLUSH_TREE)/files.f))
+$(eval $(call stage,flush-synth,$(FLUSH_TREE)/files.f $(FLUSH_TREE)/rtl/*/*.sv $(TOP_SETTINGS) flow/scripts/synth.tcl,$(STAMPS)/flush-source.done,\
+	$(TOP) FLOW_VARIANT=flush FILE_LIST=$(FLUSH_TREE)/files.f do-yosys-canonicalize do-yosys))
+
+# The write pointer's registers lose their reset and take a new data input,
+# s_axis_tready's input is rebuilt from the new pointer logic, and the two
+# registers of the new synchronizer join the end of the cap_clk scan chain.
+FLUSH_START_SPEF = build/signoff-flush-start
+FLUSH_REGISTERS = u_ingress.write_binary[*] u_ingress.write_gray[*] u_ingress.s_axis_tready u_ingress.u_request_held.*
+$(eval $(call stage,flush-eco,$(REJECTS_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_final.sdc $(FLUSH_RESULTS)/1_2_yosys.v $(TOP_LATE) flow/scripts/eco_function.tcl,$(STAMPS)/rejects-eco.done $(STAMPS)/flush-synth.done,\
+	signoff run signoff/elias_acs_rejects.toml --only parasitics --out $(FLUSH_START_SPEF) -j $(ROUTE_CORES) && \
+	cp $(REJECTS_RESULTS)/6_final.odb $(FLUSH_RESULTS)/6_start.odb && cp $(REJECTS_RESULTS)/6_final.sdc $(FLUSH_RESULTS)/6_start.sdc && \
+	$(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=6_flush \
+	  ECO_NETLIST=$(FLUSH_RESULTS)/1_2_yosys.v ECO_PREFIX=eco_flush_ "ECO_REGISTERS=$(FLUSH_REGISTERS)" \
+	  ECO_ALIASES= "ECO_SCAN_OUTPUTS=scan_out[0]" \
+	  ECO_FANOUT_LIMIT=8 "ECO_DISPLACEMENT=1000 200" ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 \
+	  ECO_SPEF_SLOW=$(FLUSH_START_SPEF)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(FLUSH_START_SPEF)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_ROUTE=free && \
+	$(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
+
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done
 place: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 route: $(STAMPS)/pair-final.done $(STAMPS)/top-eco.done
 views: $(STAMPS)/pair-views.done
-eco: $(STAMPS)/rejects-eco.done
+eco: $(STAMPS)/flush-eco.done
 
 check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -153,25 +180,25 @@ check-floorplan: $(STAMPS)/pair-place.done $(STAMPS)/top-place.done
 
 # floorplan targets measured again on the routed layouts, and the layers of
 # the partial sums; every check runs even when an earlier one fails
-check-layout: $(STAMPS)/pair-final.done $(STAMPS)/rejects-eco.done
+check-layout: $(STAMPS)/pair-final.done $(STAMPS)/flush-eco.done
 	status=0; \
 	$(PAIR) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
 	  CHECK_ODB=$(PAIR_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layout \
-	  CHECK_ODB=$(REJECTS_RESULTS)/6_final.odb || status=1; \
+	  CHECK_ODB=$(FLUSH_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_psum_layers.tcl RUN_LOG_NAME_STEM=check_psum_layers \
-	  CHECK_ODB=$(REJECTS_RESULTS)/6_final.odb || status=1; \
+	  CHECK_ODB=$(FLUSH_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # routed length, layers, repeaters and registers of every bus between the
 # top and its partitions, for the bus plan
-bus-report: $(STAMPS)/rejects-eco.done
-	$(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/report_buses.py RUN_LOG_NAME_STEM=report_buses \
-	  BUS_ODB=$(REJECTS_RESULTS)/6_final.odb BUS_REPORT=build/bus_lengths.txt
+bus-report: $(STAMPS)/flush-eco.done
+	$(TOP) FLOW_VARIANT=flush run RUN_SCRIPT=flow/scripts/report_buses.py RUN_LOG_NAME_STEM=report_buses \
+	  BUS_ODB=$(FLUSH_RESULTS)/6_final.odb BUS_REPORT=build/bus_lengths.txt
 	cat build/bus_lengths.txt
 
-# both levels to GDS, the partition's views, release 1.1's top and the ECO on
-# it, sign-off and the own checks; this takes hours and runs outside
+# both levels to GDS, the partition's views, release 1.1's top and the two
+# ECOs on it, sign-off and the own checks; this takes hours and runs outside
 # continuous integration
 signoff: route views eco
 	scripts/signoff.sh
@@ -188,29 +215,29 @@ HANDOFF_FILES = acs_pair.gds elias_acs.gds acs_pair.lef elias_acs.lef acs_pair.v
   $(foreach level,acs_pair elias_acs,\
     $(foreach corner,slow typ fast,$(level)_$(corner).lib $(level)_$(corner).spef) \
     $(foreach mode,func shift,$(level)_$(mode).sdc))
-handoff: $(STAMPS)/pair-views.done $(STAMPS)/rejects-eco.done
+handoff: $(STAMPS)/pair-views.done $(STAMPS)/flush-eco.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	cp $(PAIR_RESULTS)/6_final.gds $(HANDOFF)/acs_pair.gds
-	cp $(REJECTS_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
+	cp $(FLUSH_RESULTS)/6_final.gds $(HANDOFF)/elias_acs.gds
 	cp $(VIEWS)/acs_pair.lef $(VIEWS)/acs_pair_slow.lib $(VIEWS)/acs_pair_typ.lib $(VIEWS)/acs_pair_fast.lib $(HANDOFF)/
 	cp $(PAIR_EXTRACTION)/layout/final.v $(HANDOFF)/acs_pair.v
 	for corner in $(CORNER_RC); do \
 	  cp $(PAIR_EXTRACTION)/parasitics/$${corner#*:}.spef $(HANDOFF)/acs_pair_$${corner%:*}.spef || exit 1; \
 	done
-	signoff run signoff/elias_acs_rejects.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
+	signoff run signoff/elias_acs_flush.toml --only parasitics --out $(HANDOFF_WORK)/elias_acs -j $(NUM_CORES)
 	cp $(HANDOFF_WORK)/elias_acs/layout/final.v $(HANDOFF)/elias_acs.v
 	for corner in $(CORNER_RC); do \
 	  cp $(HANDOFF_WORK)/elias_acs/parasitics/$${corner#*:}.spef $(HANDOFF)/elias_acs_$${corner%:*}.spef || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  $(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=flush run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$corner CORNERS=$$corner \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_$$corner.spef > /dev/null || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(PAIR) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=acs_pair_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/acs_pair_slow.spef VIEW_MODE=$$mode > /dev/null && \
-	  $(TOP) FLOW_VARIANT=rejects run RUN_SCRIPT=flow/scripts/write_views.tcl \
+	  $(TOP) FLOW_VARIANT=flush run RUN_SCRIPT=flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=elias_acs_$$mode CORNERS=slow \
 	    $(HANDOFF_VIEWS) VIEW_SPEF=$(HANDOFF)/elias_acs_slow.spef VIEW_MODE=$$mode > /dev/null || exit 1; \
 	done

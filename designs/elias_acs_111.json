@@ -10,7 +10,7 @@
     "rtl/pair/acs_capture.sv",
     "rtl/pair/acs_lane.sv",
     "rtl/pair/acs_pair.sv",
-    "rtl/top/acs_ingress.sv",
+    "build/eco/flush/rtl/top/acs_ingress.sv",
     "rtl/top/acs_dispatch.sv",
     "rtl/top/acs_covar_mem.sv",
     "rtl/top/acs_covariance.sv",
@@ -18,9 +18,9 @@
     "rtl/top/acs_cmd_launch.sv",
     "rtl/top/acs_sequencer.sv",
     "rtl/top/acs_combiner.sv",
-    "build/eco/rejects/rtl/top/acs_hdlc_receiver.sv",
-    "build/eco/rejects/rtl/top/acs_msg_writer.sv",
-    "build/eco/rejects/rtl/top/acs_redetector.sv",
+    "build/eco/flush/rtl/top/acs_hdlc_receiver.sv",
+    "build/eco/flush/rtl/top/acs_msg_writer.sv",
+    "build/eco/flush/rtl/top/acs_redetector.sv",
     "rtl/top/acs_status_counts.sv",
     "rtl/top/acs_msg_mem.sv",
     "rtl/top/acs_msg_queue.sv",
@@ -54,26 +54,26 @@
   "bench": {
     "top": "elias_acs_tb",
     "files": [
-      "build/eco/rejects/tb/elias_acs_tb.sv"
+      "build/eco/flush/tb/elias_acs_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/rejects/tests/cases"
+      "build/eco/flush/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=collide +seed=1 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=config_mid +seed=2 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=framing +seed=3 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=workload +seed=4 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=sweep_k +seed=5 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=reset_cap +seed=6 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=reset_core +seed=7 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=reset_both +seed=8 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=msg_reset +seed=9 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=dup_queue,rejects +seed=10 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=abandon +seed=11 +cases=build/eco/rejects/tests/cases +period_ns=9",
-      "+test=column_wait +seed=12 +cases=build/eco/rejects/tests/cases +period_ns=9"
+      "+test=collide +seed=1 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=config_mid +seed=2 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=framing +seed=3 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=workload +seed=4 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=sweep_k +seed=5 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=reset_cap +seed=6 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=reset_core +seed=7 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=reset_both +seed=8 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=msg_reset +seed=9 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=dup_queue,rejects +seed=10 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=abandon +seed=11 +cases=build/eco/flush/tests/cases +period_ns=9",
+      "+test=column_wait +seed=12 +cases=build/eco/flush/tests/cases +period_ns=9"
     ],
     "timescale": "1ns/1ps",
     "defines": [
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/rejects/model/acs_model.py",
+  "model": "build/eco/flush/model/acs_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

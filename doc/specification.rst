@@ -380,12 +380,19 @@ by a handshake:
 
 1. The write side raises a flush request while ``cap_rst_n`` is asserted or
    while it sees ``core_rst_n`` asserted through its own synchronizer. The
-   request lowers ``s_axis_tready`` (a ``cap_clk`` register) and clears the
-   write pointer.
-2. The read side sees the request through a synchronizer, clears the read
-   pointer and the instant being assembled, and acknowledges.
-3. The write side drops the request once both resets are released and the
-   acknowledge is seen. ``s_axis_tready`` can rise in the next cycle.
+   request lowers ``s_axis_tready`` (a ``cap_clk`` register) and holds the
+   write pointer, which has no reset.
+2. The write pointer is cleared only once the request has also passed a
+   two-stage ``cap_clk`` synchronizer, at least two ``cap_clk`` periods
+   (81 ns) after the request rises. The read side sees the request within
+   three ``core_clk`` cycles (30 ns), so the pointer's jump to 0, which is
+   not a Gray step, reaches it only while it is already flushing.
+3. The read side, once it sees the request, stops popping, clears the read
+   pointer and the instant being assembled, and acknowledges when both
+   pointers read 0.
+4. The write side drops the request once both resets are released and the
+   acknowledge is seen. ``s_axis_tready`` can rise in the next cycle, and a
+   beat accepted then is written at address 0.
 
 A core reset therefore first lowers ``s_axis_tready`` in ``cap_clk`` and only
 then clears the core side of the FIFO. No beat is accepted while the write

@@ -40,8 +40,9 @@ $(eval $(call stage,g111-pair-views,$(G111_PAIR_RESULTS)/6_final.odb signoff/acs
 	ANTENNA_ODB=$(G111_PAIR_RESULTS)/6_final.odb ABSTRACT_LEF=$(G111_VIEWS)/acs_pair.lef ANTENNA_LEF=$(G111_VIEWS)/acs_pair.lef > /dev/null && \
 	scripts/check_abstract.sh $(G111_VIEWS)/acs_pair.lef))
 
-# top, from the patched copy of the sources that release 1.2 made
-$(eval $(call stage,g111-top-synth,$(ECO_TREE)/files.f $(ECO_TREE)/rtl/*/*.sv $(G111_TOP_SETTINGS) flow/scripts/synth.tcl,$(STAMPS)/rejects-source.done,\
+# top, from the patched copy of the sources with release 1.2's change and the
+# ingress flush mend
+$(eval $(call stage,g111-top-synth,$(FLUSH_TREE)/files.f $(FLUSH_TREE)/rtl/*/*.sv $(G111_TOP_SETTINGS) flow/scripts/synth.tcl,$(STAMPS)/flush-source.done,\
 	$(G111_TOP) do-yosys-canonicalize do-yosys))
 $(eval $(call stage,g111-top-constraints,$(G111_TOP_RESULTS)/1_2_yosys.v $(G111_TOP_SDC) $(G111_VIEWS)/acs_pair.lef,$(STAMPS)/g111-top-synth.done $(STAMPS)/g111-pair-views.done,\
 	cp constraints/elias_acs_111.sdc $(G111_TOP_RESULTS)/1_2_yosys.sdc && $(G111_TOP) do-1_synth))

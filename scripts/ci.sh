@@ -51,14 +51,15 @@ step signoff-top verdict signoff/elias_acs.toml build/ci/signoff-top \
 # the 111 MHz grade's partition, from the released sources
 step design-pair-111 verdict signoff/acs_pair_111.toml build/ci/design-pair-111 --only lock,design -j 1 &
 
-# release 1.2's change, applied to a copy: its sign-off bench and both builds
-# of its own regression; the 111 MHz grade's top is built from the same copy
+# release 1.2's change and the ingress flush mend, applied to a copy: its
+# sign-off bench, both builds of its own regression and the flush race; the
+# 111 MHz grade's top is built from the same copy
 (
-  step signoff-rejects eval "make NUM_CORES=1 build/flow/stamps/rejects-source.done && \
-    verdict signoff/elias_acs_rejects.toml build/ci/signoff-rejects --only lock,design,bench -j 2"
-  step design-top-111 eval "make NUM_CORES=1 build/flow/stamps/rejects-source.done && \
-    verdict signoff/elias_acs_111.toml build/ci/design-top-111 --only lock,design -j 1"
-  step bench-rejects eval "build/eco/rejects/tb/regress.sh 2 && build/eco/rejects/tb/regress.sh 1"
+  step signoff-flush eval "make NUM_CORES=1 build/flow/stamps/flush-source.done && \
+    verdict signoff/elias_acs_flush.toml build/ci/signoff-flush --only lock,design,bench -j 2"
+  step ingress-flush tb/ingress_flush.sh build/eco/flush/rtl/top/acs_ingress.sv
+  step design-top-111 verdict signoff/elias_acs_111.toml build/ci/design-top-111 --only lock,design -j 1
+  step bench-flush eval "build/eco/flush/tb/regress.sh 2 && build/eco/flush/tb/regress.sh 1"
 ) &
 
 # the one-multiplier build, and the largest configuration of both builds,
@@ -106,7 +107,7 @@ passed=0
 failed=0
 failures=""
 echo
-for name in model signoff-pair signoff-top signoff-rejects bench-rejects bench-m1 bench-m2 place-pair \
+for name in model signoff-pair signoff-top signoff-flush ingress-flush bench-flush bench-m1 bench-m2 place-pair \
     floorplan-pair views-pair synth-top early-pair early-top design-pair-111 design-top-111 place-pair-111 \
     early-pair-111; do
   if [ ! -f build/ci/$name.result ]; then

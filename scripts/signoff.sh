@@ -1,7 +1,6 @@
 #!/bin/bash
-# sign-off of both levels, of release 1.1's top and of the ECO on it, then
-# the project's own checks on the ECO's top; every step runs, and any
-# failure fails the whole
+# sign-off of the partition and of the delivered top, then the project's own
+# checks on that top; every step runs, and any failure fails the whole
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,44 +15,41 @@ verdict() {
 }
 
 # The top's LVS takes the partition as clean only once the partition's own
-# sign-off has passed, so the partition goes first. Both tops' sign-offs and
-# the checks that read their outputs then run beside the checks that read the
-# flow's results alone.
+# sign-off has passed, so the partition goes first. The delivered top's
+# sign-off and the checks that read its outputs then run beside the checks
+# that read the flow's results alone. Release 1.1's top and release 1.2's
+# ECO are the starts of the ECOs and are not signed off again here.
 step signoff-acs_pair verdict signoff/acs_pair.toml build/signoff/acs_pair
 
-(
-  step signoff-elias_acs verdict signoff/elias_acs.toml build/signoff/elias_acs
-  step mutant-compare scripts/mutant_compare.sh -j 4 -o build/mutant_compare build/signoff/elias_acs
-) &
-
-# The ECO's top is simulated with the patched copy's RTL, testbench and
+# The ECOs' top is simulated with the patched copy's RTL, testbench and
 # cases, because the frozen testbench expects zero in the new field of the
 # status header.
-rejects_signoff=build/signoff/elias_acs_rejects
+top_signoff=build/signoff/elias_acs_flush
 (
-  step signoff-elias_acs_rejects verdict signoff/elias_acs_rejects.toml $rejects_signoff
-  step mutant-compare-rejects scripts/mutant_compare.sh -j 4 -d designs/elias_acs_rejects.json \
-    -o build/mutant_compare_rejects $rejects_signoff
-  step flat-timing env FLAT_TOP=$rejects_signoff scripts/flat_timing.sh
+  step signoff-elias_acs_flush verdict signoff/elias_acs_flush.toml $top_signoff
+  step mutant-compare scripts/mutant_compare.sh -j 4 -d designs/elias_acs_flush.json \
+    -o build/mutant_compare_flush $top_signoff
+  step flat-timing env FLAT_TOP=$top_signoff scripts/flat_timing.sh
 ) &
 
-rejects_results=build/flow/results/ihp-sg13g2/elias_acs/rejects
-patched=build/eco/rejects
+top_results=build/flow/results/ihp-sg13g2/elias_acs/flush
+patched=build/eco/flush
 (
   step layout make check-layout
   step scan-pair scripts/scan_shift.sh pair
-  step scan-top env SCAN_TOP_NETLIST=$rejects_results/6_final.v SCAN_BENCH=$patched/tb \
+  step scan-top env SCAN_TOP_NETLIST=$top_results/6_final.v SCAN_BENCH=$patched/tb \
     scripts/scan_shift.sh top
-  step loop-latency env LOOP_TOP_NETLIST=$rejects_results/6_final.v LOOP_RTL_LIST=$patched/files.f \
+  step loop-latency env LOOP_TOP_NETLIST=$top_results/6_final.v LOOP_RTL_LIST=$patched/files.f \
     LOOP_BENCH=$patched/tb LOOP_CASES=$patched/tests/cases scripts/loop_latency.sh
-  step idle-power env TOP_NETLIST=$rejects_results/6_final.v TOP_SPEF=$rejects_results/6_final.spef \
+  step idle-power env TOP_NETLIST=$top_results/6_final.v TOP_SPEF=$top_results/6_final.spef \
     POWER_BENCH=$patched/tb POWER_CASES=$patched/tests/cases scripts/idle_power.sh
   step reset-x env RTL_FILES="-f $patched/files.f" XCHECK_BENCH=$patched/tb tb/xcheck.sh
+  step ingress-flush tb/ingress_flush.sh $patched/rtl/top/acs_ingress.sv
   step handoff make handoff
 ) &
 wait
 
 # the partition's views come from the hand-off, the top's from its sign-off
-step model-check env MODEL_CHECK_TOP=$rejects_signoff scripts/model_check.sh
+step model-check env MODEL_CHECK_TOP=$top_signoff scripts/model_check.sh
 
-summary 14
+summary 13

@@ -93,7 +93,7 @@ results=build/flow/results/ihp-sg13g2
 pair_results=$results/acs_pair/g111
 top_results=$results/elias_acs/g111_eco
 views=build/flow/views-111
-patched=build/eco/rejects
+patched=build/eco/flush
 pair_signoff=build/signoff/acs_pair_111
 top_signoff=build/signoff/elias_acs_111
 

@@ -73,8 +73,3 @@ from = ["core_rst_n"]
 to = ["u_pair*.core_rst_n"]
 modes = ["func"]
 reason = "each partition releases the reset through its own two-stage synchronizer, whose scheme is checked at the partition's own level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ingress.storage"]
-reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written"

@@ -31,3 +31,8 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/rejects_odd_phase.patch"
 fails = "bench"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written and no flush is seen; the pointer is cleared only after the flush request has passed a cap_clk synchronizer, so its jump to 0 reaches core_clk while reads are stopped"

@@ -74,3 +74,10 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/rejects_odd_phase.patch"
 fails = "bench"
+
+# This ingress clears its write pointer with cap_rst_n, in the same event
+# that raises the flush request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.storage"]
+reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written"

@@ -138,11 +138,32 @@ while { [llength $stack] > 0 } {
 }
 utl::info FLW 964 "[llength $changed] changed registers, a cone of [dict size $cone] cells and [dict size $boundary] boundary nets."
 
-# boundary nets are the start database's nets on the same registers' pins
+# boundary nets are the start database's nets on the same registers' pins,
+# and an input port's net is the one behind its port buffer
+proc port_net { name } {
+  set bterm [$::block findBTerm $name]
+  if { $bterm eq "NULL" || [$bterm getIoType] ne "INPUT" } {
+    return NULL
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
 set mapped [dict create]
 dict for {net source} $boundary {
   if { $source eq "port" } {
-    utl::error FLW 965 "The cone reaches $net, which no register drives; a port or constant is not mapped."
+    set start_net [port_net $net]
+    if { $start_net eq "NULL" } {
+      utl::error FLW 965 "The cone reaches $net, which no register or input port drives; a constant is not mapped."
+    }
+    dict set mapped $net $start_net
+    puts $report "port $net on [$start_net getName]"
+    continue
   }
   lassign $source cell pin
   set base [base_name $cell]
@@ -275,6 +296,32 @@ proc nearest_net { pin candidates anchor capacity } {
   return $best
 }
 
+proc is_tie { net } {
+  if { ![dict exists $::drivers $net] } {
+    return 0
+  }
+  set cell [lindex [dict get $::drivers $net] 0]
+  return [string match sg13g2_tie* [dict get $::netlist_cells $cell master]]
+}
+
+proc is_tie_net { net } {
+  set driver [net_driver $net]
+  return [expr { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] }]
+}
+
+# start registers that the resynthesized netlist ties to the same net
+proc tied_peers { net } {
+  set peers {}
+  dict for {other other_data} $::netlist_cells {
+    if { $other ni $::changed && [regexp {^sg13g2_s?df} [dict get $other_data master]]
+         && [dict exists $other_data pins RESET_B] && [dict get $other_data pins RESET_B] eq $net
+         && [dict exists $::start_insts [base_name $other]] } {
+      lappend peers [dict get $::start_insts [base_name $other]]
+    }
+  }
+  return $peers
+}
+
 set old_data {}
 set new_flops {}
 foreach cell $changed {
@@ -289,6 +336,27 @@ foreach cell $changed {
     $iterm connect $data
     touch $data
     puts $report "data input of [$inst getName]"
+
+    # a register that loses its reset takes a tie cell's net of a register
+    # that has none
+    if { ![dict exists $netlist_cells $cell pins RESET_B] } {
+      continue
+    }
+    set reset [dict get $netlist_cells $cell pins RESET_B]
+    if { [is_tie [source_net $reset]] && ![is_tie_net [[$inst findITerm RESET_B] getNet]] } {
+      set target [nearest_net RESET_B [tied_peers $reset] [centre $inst] $::env(ECO_FANOUT_LIMIT)]
+      if { $target eq "NULL" } {
+        utl::error FLW 975 "No tie net of the start database serves RESET_B of $cell."
+      }
+      set iterm [$inst findITerm RESET_B]
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $target
+      touch $target
+      puts $report "reset input of [$inst getName] on [$target getName]"
+    } elseif { ![is_tie [source_net $reset]] && [is_tie_net [[$inst findITerm RESET_B] getNet]] } {
+      utl::error FLW 976 "$cell gains a reset, which this script does not connect."
+    }
     continue
   }
 
@@ -461,9 +529,9 @@ foreach port $::env(ECO_SCAN_OUTPUTS) {
   }
 }
 lassign $chain port buffer chain_end last
-set previous_net $chain_end
 set previous $last
 set left $new_flops
+set order {}
 while { [llength $left] > 0 } {
   lassign [centre $previous] x y
   set next ""
@@ -475,11 +543,20 @@ while { [llength $left] > 0 } {
       set next_distance $distance
     }
   }
+  lappend order $next
+  set previous $next
+  set left [lsearch -all -inline -not -exact $left $next]
+}
+
+# a chain never ends on a synchronizer's first stage
+if { [string match *stage1* [[lindex $order end] getName]] && [llength $order] > 1 } {
+  set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+}
+set previous_net $chain_end
+foreach next $order {
   [$next findITerm SCD] connect $previous_net
   touch $previous_net
-  set previous $next
   set previous_net [[$next findITerm Q] getNet]
-  set left [lsearch -all -inline -not -exact $left $next]
 }
 set iterm [$buffer findITerm A]
 $iterm disconnect
