@@ -153,17 +153,22 @@ $(eval $(call stage,flush-synth,$(FLUSH_TREE)/files.f $(FLUSH_TREE)/rtl/*/*.sv $
 # The write pointer's registers lose their reset and take a new data input,
 # s_axis_tready's input is rebuilt from the new pointer logic, and the two
 # registers of the new synchronizer join the end of the cap_clk scan chain.
+# The touched nets are routed with every other net's wiring held, because
+# with every net free the router rerouted 150 untouched neighbours.
 FLUSH_START_SPEF = build/signoff-flush-start
 FLUSH_REGISTERS = u_ingress.write_binary[*] u_ingress.write_gray[*] u_ingress.s_axis_tready u_ingress.u_request_held.*
-$(eval $(call stage,flush-eco,$(REJECTS_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_final.sdc $(FLUSH_RESULTS)/1_2_yosys.v $(TOP_LATE) flow/scripts/eco_function.tcl,$(STAMPS)/rejects-eco.done $(STAMPS)/flush-synth.done,\
+FLUSH_SCRIPTS = flow/scripts/eco_function.tcl flow/scripts/eco_route.sh flow/scripts/eco_route_held.py flow/scripts/eco_finish.tcl
+$(eval $(call stage,flush-eco,$(REJECTS_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_1_fill.sdc $(FLUSH_RESULTS)/1_2_yosys.v $(TOP_LATE) $(FLUSH_SCRIPTS),$(STAMPS)/rejects-eco.done $(STAMPS)/flush-synth.done,\
 	signoff run signoff/elias_acs_rejects.toml --only parasitics --out $(FLUSH_START_SPEF) -j $(ROUTE_CORES) && \
-	cp $(REJECTS_RESULTS)/6_final.odb $(FLUSH_RESULTS)/6_start.odb && cp $(REJECTS_RESULTS)/6_final.sdc $(FLUSH_RESULTS)/6_start.sdc && \
+	cp $(REJECTS_RESULTS)/6_final.odb $(FLUSH_RESULTS)/6_start.odb && cp $(REJECTS_RESULTS)/6_1_fill.sdc $(FLUSH_RESULTS)/6_start.sdc && \
 	$(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=6_flush \
 	  ECO_NETLIST=$(FLUSH_RESULTS)/1_2_yosys.v ECO_PREFIX=eco_flush_ "ECO_REGISTERS=$(FLUSH_REGISTERS)" \
 	  ECO_ALIASES= "ECO_SCAN_OUTPUTS=scan_out[0]" \
 	  ECO_FANOUT_LIMIT=8 "ECO_DISPLACEMENT=1000 200" ECO_HOLD_MARGIN=0.05 ECO_DELAY_CELL=sg13g2_dlygate4sd3_1 \
 	  ECO_SPEF_SLOW=$(FLUSH_START_SPEF)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(FLUSH_START_SPEF)/parasitics/fast_1p32V_m40C.spef \
-	  ECO_ROUTE=free && \
+	  ECO_ROUTE=held && \
+	flow/scripts/eco_route.sh $(FLUSH_RESULTS) $(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_route_held.py && \
+	$(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_flush_finish && \
 	$(TOP) FLOW_VARIANT=flush NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
 synth: $(STAMPS)/pair-synth.done $(STAMPS)/top-synth.done

@@ -7,10 +7,11 @@ cd "$(dirname "$0")/.."
 logs=build/signoff-logs
 source scripts/steps.sh
 
-# only SIGNOFF PASS signs a level off
+# only SIGNOFF PASS signs a level off; SIGNOFF_RECORD=1 writes the runs'
+# figures into runs/signoff.csv, as the first run of a configuration must
 verdict() {
   local out=$logs/$(basename $2).out
-  signoff run $1 --out $2 -j ${SIGNOFF_CORES:-8} | tee $out
+  signoff run $1 --out $2 -j ${SIGNOFF_CORES:-8} ${SIGNOFF_RECORD:+--record} | tee $out
   grep -q "^SIGNOFF PASS" $out
 }
 
