@@ -696,8 +696,9 @@ combiner, up to 3.8 mm away on TopMetal2.
 
 A second speed grade of release 1.2 runs ``core_clk`` at 9.000 ns
 (111 MHz). It is built from the same sources (the partition as released and
-the top with the rejected-frame count), so every cycle count above, the loop
-of 13 cycles and the sweep of 528 cycles are unchanged. Both levels are
+the top with the rejected-frame count and the flush mend), so every cycle
+count above, the loop of 13 cycles and the sweep of 528 cycles are
+unchanged. Both levels are
 implemented again from synthesis in a flow variant of their own (``g111``),
 with the same outlines, memories, pins and grid. The capture clock, scan
 shift at 25 MHz and the top's port budgets to the channelizer and the payload
@@ -1056,7 +1057,12 @@ Engineering changes
 
 A functional change to a delivered top is made as an ECO on its routed
 database, and the frozen release stays buildable. Release 1.2 is such a
-change on release 1.1: the rejected-frame count of the status header.
+change on release 1.1: the rejected-frame count of the status header. The
+flush mend of the ingress (Resets) is a second ECO, on release 1.2's routed
+top. It works in the same way, with its own patch (``eco/flush.patch``,
+applied after ``eco/rejects.patch`` to a copy in ``build/eco/flush``), flow
+variant ``flush``, and sign-off configuration
+``signoff/elias_acs_flush.toml``. Its top is the delivered one.
 
 * The frozen design's RTL, testbench, model, cases and flow stay as they
   are, so ``make route`` still rebuilds release 1.1's databases. The change
@@ -1088,7 +1094,12 @@ change on release 1.1: the rejected-frame count of the status header.
   the next round, for at most five rounds. The wiring of the routed nets is
   then copied into the edited database, and whatever violations the last
   round left are repaired with every net free. Release 1.2 was built with
-  the default, in which the router may rip up any neighbour.
+  the default, in which the router may rip up any neighbour. The flush ECO
+  is always routed with the other wiring held.
+* The flush ECO also maps an input port at the cone's edge to the net
+  behind its port buffer, moves a register that loses its reset onto a tie
+  cell's net of a register without one, and keeps a scan chain from ending
+  on a synchronizer's first stage.
 * The ECO has its own sign-off configuration, ``signoff/elias_acs_rejects.toml``,
   with the same locked limits. Its frozen table keeps ports, pins, pin order,
   outline, placement and clock tree of the start, with the removed cells and

@@ -416,3 +416,42 @@ table.
      - 33,000
      - 651,655
      - grade-3
+   * - flush-1
+     - ``elias_acs``
+     - 277481b (patches)
+     - flush ECO on release 1.2's top to GDS, every net free; partial sign-off (goals fail, nets_rerouted 225)
+     - 0
+     - 0
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 33,126
+     - 653,308
+     - flush-1
+   * - flush-1
+     - ``acs_pair``
+     - 64d1a10
+     - GDS rebuilt in an empty build folder, SIGNOFF PASS
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - flush-1
+   * - flush-1
+     - ``elias_acs``
+     - ba0147c (patches)
+     - flush ECO with held routing to GDS, SIGNOFF FAIL (mutants, now pending as a fault of the command)
+     - 0
+     - 0
+     - +1.296
+     - +0.046
+     - 0
+     - 0
+     - 33,126
+     - 653,308
+     - flush-1

@@ -11,6 +11,19 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
+The delivered top is release 1.2 with the ingress flush mend, a second ECO
+(`elias_acs_flush`, runs/flush-1.rst). Release 1.2's write pointer was
+cleared in the same event that raised the flush request of a reset, so with
+the request's crossing one `core_clk` edge slower than the pointer's,
+dispatch could pop a stale FIFO word after a capture reset. The pointer now
+has no reset and is cleared only after the request has passed a `cap_clk`
+synchronizer. The ECO copies the cones of 10 registers into release 1.2's
+routed top (48 cells added, 28 removed, none moved or resized, 109 nets
+rerouted with the other wiring held), and `tb/ingress_flush.sh` shows the
+stale pop on release 1.2's ingress and none on the mend. It was built and
+run through sign-off in the working build, and it has not been released
+from a fresh clone.
+
 Release 1.2 (commit 9f0e4e3, runs/release-1.2.rst) adds a count of rejected
 frames to the status message header (bits 13:8), made as an ECO on release
 1.1's routed top. The ECO copies the cones of the 12 changed registers from
@@ -29,36 +42,38 @@ The 111 MHz grade (below) gives SIGNOFF PASS for its partition and
 SIGNOFF OPEN for its top on the same mutant row.
 
 The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
-PASS and passes its release bars. Release 1.1's top `elias_acs` and the ECO
-`elias_acs_rejects` give SIGNOFF OPEN. Every check passes except the mutant
-bar, which is open on a fault of the `signoff` command whose proofs stop
-at a CPU limit that its patience setting does not raise, and, for the ECO,
-the nets-rerouted goal. The project's output comparison stands in for the
-mutant bar. On the ECO's top, flat timing closes across both levels, and
-idle power, loop latency, scan shift, the four-state check, the model check
-and the layout checks pass.
+PASS and passes its release bars. The delivered top `elias_acs_flush`
+gave SIGNOFF FAIL on the mutant bar alone, whose row was added to
+signoff/pending after the run as a fault of the `signoff` command: its
+proofs stop at a CPU limit that its patience setting does not raise. Every
+other check of the top passes, the ECO's goals included. The project's output comparison
+stands in for the mutant bar. On the delivered top, flat timing closes
+across both levels, and idle power, loop latency, scan shift, the
+four-state check, the flush race, the model check and the layout checks
+pass.
 
 ## Targets and results
 
-The figures are from the release 1.2 run (runs/release-1.2.rst): a fresh
-clone of commit 9f0e4e3 with an empty build folder. The partition and release
-1.1's top are rebuilt byte for byte as in release 1.1 (RTL of commit
-64d1a10), and the top's figures are the ECO's. The picture is the ECO's
-routed top. Sign-off excerpts are in runs/release-1.2/.
+The figures are from run flush-1 (runs/flush-1.rst): `make signoff` in a
+build folder that started empty, at commit ba0147c. The partition, release
+1.1's top and release 1.2's ECO were rebuilt with release 1.2's figures (RTL
+of commit 64d1a10 and eco/rejects.patch), and the ECO script of this commit
+gave release 1.2's ECO database byte for byte as that of commit c11fe65.
+The top's figures are the flush ECO's. The picture
+is the flush ECO's routed top. Excerpts are in runs/flush-1/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | runs/release-1.2/acs_pair_signoff.txt |
-| `elias_acs` sign-off (release 1.1's top) | SIGNOFF PASS | OPEN, 29 checks pass; `mutants` open (tool) | runs/release-1.2/elias_acs_signoff.txt |
-| `elias_acs_rejects` sign-off (the ECO) | SIGNOFF PASS | OPEN, 30 checks pass; `mutants` open (tool), `goals` open on nets_rerouted (1146 against 700) | runs/release-1.2/elias_acs_rejects_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; ECO top +1.295 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; ECO top +0.046 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners on the ECO's top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/release-1.2/flat_timing.txt |
-| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/release-1.2/model_check.txt |
-| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/release-1.2/loop_latency.txt |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS in release 1.2 | runs/flush-1/acs_pair_signoff.txt, runs/release-1.2/acs_pair_release.txt |
+| `elias_acs_flush` sign-off (the delivered top) | SIGNOFF PASS | FAIL on `mutants` alone (tool, now in signoff/pending), 31 checks pass, goals and planted fault included | runs/flush-1/elias_acs_flush_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; top +1.296 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; top +0.046 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners on the delivered top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/flush-1/flat_timing.txt |
+| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/flush-1/model_check.txt |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/flush-1/loop_latency.txt |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; ECO top 6.7% (1.153 of 17.125 mW), final layouts | `scripts/idle_power.sh`, runs/release-1.2/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; ECO top 0.077% | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; top 6.7% (1.155 of 17.128 mW), final layouts | `scripts/idle_power.sh`, runs/flush-1/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.086%; top 0.077% | signoff |
 | DRC, LVS, routing, antennas | clean | clean at both levels; the top judges the partitions' pins by their antenna values | signoff |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
@@ -66,16 +81,22 @@ routed top. Sign-off excerpts are in runs/release-1.2/.
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,696 after synthesis, 32,858 placed; ECO 30,803 and 33,106 (specification, RTL, gives the causes) | signoff |
-| scan chains | every chain shifts | 2 partition and 15 top chains pass on the ECO; longest 643 flops | `scripts/scan_shift.sh`, runs/release-1.2/scan_top.txt |
-| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout` |
+| cells, `elias_acs` own | about 15,000 | 30,788 after synthesis, 33,126 placed (release 1.1's top 30,696 and 32,858; the specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass on the delivered top; longest 643 flops | `scripts/scan_shift.sh`, runs/flush-1/scan_top.txt |
+| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/flush-1/layout.txt |
+| flush ECO | cells added, removed, moved, resized and nets rerouted within the goals (60, 45, 0, 0, 170) | 48, 28, 0, 0, 109 | runs/flush-1.rst |
 | ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 | runs/release-1.2.rst, runs/rejects-2.rst |
+| flush race | no stale beat between a reset's assertion and the flush | 300 cases pass with the request's crossing one `core_clk` edge late or not; release 1.2's ingress fails 150 | `tb/ingress_flush.sh`, runs/flush-1/ingress_flush.txt |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## The 111 MHz grade
 
-A second speed grade runs `core_clk` at 9.0 ns (111 MHz) with release
-1.2's sources, so its function, loop latency and sweep are release 1.2's.
+A second speed grade runs `core_clk` at 9.0 ns (111 MHz) with the
+delivered top's sources, so its function, loop latency and sweep are those
+of the 100 MHz design. Its figures below are of run grade-3, which was
+built from release 1.2's sources before the flush mend. The grade's top is
+now synthesized from the mended copy, and it has not been built or signed
+off with it.
 Both levels are implemented again from synthesis in the flow variant
 `g111` (`make signoff-111`, `make handoff-111`), with the same outlines,
 pins, memories and grid. Against release 1.2's scripts the grade's
@@ -142,13 +163,24 @@ the model check, the mutant output comparison, the floorplan, layout and
 partial-sum layer checks; hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
 test case `rejects`, sign-off configuration and release build from a fresh
-clone, with the output comparison of its mutant survivors; CI (17 steps in 9:38 on a clean clone of 2fc82e3 with an empty HOME, with a flow build running beside it).
+clone, with the output comparison of its mutant survivors; the flush ECO
+(its patch eco/flush.patch, stage, sign-off configuration with goals and a
+planted fault, and the unit bench `tb/ingress_flush.sh` of the race, seen
+to fail on release 1.2's ingress); CI (18 steps in 10:50 on a clean clone of 18c27ac with an empty HOME; later commits change documents and run records only).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
-review findings R3-1, R3-4 and R3-8 (runs/route-2.rst).
+review findings R3-1, R3-4 and R3-8 (runs/route-2.rst). The delivered top
+adds eco/rejects.patch and eco/flush.patch to it.
 
 Open, listed in signoff/pending:
 
+- `elias_acs_flush:mutants` (a fault of the command) on the delivered top:
+  25 of 30 caught against a bar of 26. Run again here, signoff 1.6d proved
+  survivor 3 of release 1.2's draw equivalent, and the proofs of the other
+  five still stop at its CPU limit. `scripts/mutant_compare.sh` finds
+  every top output of the five survivors and two surviving control mutants
+  equal to the unmutated design's in all 420 runs
+  (runs/flush-1/mutant_compare.txt).
 - `elias_acs:mutants` (a fault of the command): 24 of 30 caught against a
   bar of 26. The proof of each survivor stops at 20 s of CPU, and
   `patience = 4` left that limit unchanged, with signoff 1.6d as before
@@ -180,9 +212,12 @@ Open, listed in signoff/pending:
   on grade-3's partition pass the check against grade-3's top; the top
   rebuilt with those views has not been signed off (runs/grade-3.rst).
 
-Open and not in signoff/pending: the release bars of the ECO's
+Open and not in signoff/pending: the release bars of release 1.2's ECO
 configuration (`--release`) fail on its two open rows, since nothing may be
-open there.
+open there. The delivered top has not been released from a fresh clone,
+and `signoff run --release` was not run on `elias_acs_flush`; it would fail
+on its mutant row. The 111 MHz grade has not been built with the flush
+mend.
 
 Other known limits:
 
@@ -210,7 +245,8 @@ Other known limits:
 ## Releases
 
 A clone of the repository carries no tags, so each release is named by its
-commit; the tag is only a convenience.
+commit; the tag is only a convenience. The delivered top, release 1.2 with
+the flush ECO, is not yet a release (run flush-1 in the working build).
 
 Release 1.2 is commit 9f0e4e3 (tag `v1.2`), with its record in
 runs/release-1.2.rst. A fresh clone of that commit with an empty build
@@ -248,7 +284,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are the ECO's.
+The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are its ECO's. At the head, `make handoff` writes the flush ECO's top views, which run flush-1 built in the working build.
 
 ## Tools
 
@@ -261,11 +297,12 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
+| `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, the delivered top's bench and the flush race, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
 | `make route` | both levels to GDS, with the partition's views and the top's hold repair (release 1.1) |
-| `make eco` | the release 1.2 ECO on release 1.1's top: applies eco/rejects.patch to build/eco/rejects, synthesizes it and runs flow/scripts/eco_function.tcl; with `ECO_ROUTE=held` the touched nets are routed with every other net's wiring held (runs/rejects-2.rst) |
-| `make signoff` | `make route` and `make eco`, then signoff of the partition, release 1.1's top and the ECO, the project's own checks on the ECO, the hand-off and the model check (scripts/signoff.sh); outside CI |
-| `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the ECO |
+| `make eco` | the release 1.2 ECO on release 1.1's top (eco/rejects.patch applied to build/eco/rejects; with `ECO_ROUTE=held` its touched nets are routed with every other net's wiring held, runs/rejects-2.rst), then the flush ECO on it (eco/flush.patch on build/eco/flush, always routed held); both run flow/scripts/eco_function.tcl |
+| `make signoff` | `make route` and `make eco`, then signoff of the partition and of the delivered top, the project's own checks on that top, the hand-off and the model check (scripts/signoff.sh; `SIGNOFF_RECORD=1` records the figures); outside CI |
+| `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the flush ECO |
+| `tb/ingress_flush.sh FILE` | the flush race on an ingress source, with the request's crossing one `core_clk` edge late and not |
 | `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
 | `make handoff-111` | the grade's views in build/handoff-111, under the release's file names |
 | `make check-layout-111`, `make bus-report-111` | the layout checks and the bus report on the grade's final layouts |
