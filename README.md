@@ -97,6 +97,7 @@ of the 100 MHz design. Its figures below are of run grade-3, which was
 built from release 1.2's sources before the flush mend. The grade's top is
 now synthesized from the mended copy, and it has not been built or signed
 off with it.
+
 Both levels are implemented again from synthesis in the flow variant
 `g111` (`make signoff-111`, `make handoff-111`), with the same outlines,
 pins, memories and grid. Against release 1.2's scripts the grade's
@@ -140,8 +141,8 @@ runs, which has not been made.
 
 CI checks the grade's configurations (`lock`, `design`) and places the
 grade's partition for `signoff run --early`. It leaves out the grade's
-bench, mutants and coverage, which are the same RTL and bench as release
-1.2's and run there at 10 ns, and the grade's layout, which takes over an
+bench, mutants and coverage, which are the same RTL and bench as the
+delivered top's and run there at 10 ns, and the grade's layout, which takes over an
 hour; `make signoff-111` runs them.
 
 ## What is closed and what is open
@@ -239,6 +240,11 @@ Other known limits:
   random start a partition whose clock gate starts closed keeps random
   state through reset (runs/rejects-1.rst). Its outputs do not show it; the
   ECO's patched testbench gives the resets a falling edge.
+- The flush race bench models the skew between the two crossings as a
+  whole `core_clk` edge, with the FIFO empty and one reset at a time. A
+  synchronizer that catches mixed pointer bits at the jump to 0 is not
+  simulated; the mend makes it harmless, because the read side is already
+  flushing then.
 - A 240-bit frame (a 28-byte payload) does not fit in one beam pass with its
   flags, so AIS messages hold 27 bytes at most in practice.
 
