@@ -113,7 +113,9 @@ sign-off (``elias_acs_flush_signoff.txt``) failed on the mutant bar alone::
 The draw is release 1.2's. Survivor 3 was proved equivalent this time, and
 the proofs of survivors 6, 9, 13, 18 and 24 stop at the command's CPU limit
 as before, so the row was added to signoff/pending as a fault of the
-command after the run. The output comparison (``mutant_compare.txt``) finds
+command after the run. A run of ``lock`` and ``mutants`` alone with the row
+in place gave the same draw and verdicts, open on that row
+(``mutants_pending.txt``). The output comparison (``mutant_compare.txt``) finds
 every top output of the five survivors and the two surviving control
 mutants (98, 109) equal to the unmutated design's in all 420 runs. Equivalence,
 crossings, frozen, timing, electrical, routing, antennas, DRC, LVS, IR and

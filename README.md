@@ -45,7 +45,9 @@ The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
 PASS and passes its release bars. The delivered top `elias_acs_flush`
 gave SIGNOFF FAIL on the mutant bar alone, whose row was added to
 signoff/pending after the run as a fault of the `signoff` command: its
-proofs stop at a CPU limit that its patience setting does not raise. Every
+proofs stop at a CPU limit that its patience setting does not raise. The
+mutant bar run again with the row in place is open on it, with the same
+verdicts. Every
 other check of the top passes, the ECO's goals included. The project's output comparison
 stands in for the mutant bar. On the delivered top, flat timing closes
 across both levels, and idle power, loop latency, scan shift, the
