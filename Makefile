@@ -152,11 +152,11 @@ $(eval $(call stage,flush-synth,$(FLUSH_TREE)/files.f $(FLUSH_TREE)/rtl/*/*.sv $
 
 # The write pointer's registers lose their reset and take a new data input,
 # s_axis_tready's input is rebuilt from the new pointer logic, and the two
-# registers of the new synchronizer join the end of the cap_clk scan chain.
+# registers of the request count join the end of the cap_clk scan chain.
 # The touched nets are routed with every other net's wiring held, because
 # with every net free the router rerouted 150 untouched neighbours.
 FLUSH_START_SPEF = build/signoff-flush-start
-FLUSH_REGISTERS = u_ingress.write_binary[*] u_ingress.write_gray[*] u_ingress.s_axis_tready u_ingress.u_request_held.*
+FLUSH_REGISTERS = u_ingress.write_binary[*] u_ingress.write_gray[*] u_ingress.s_axis_tready u_ingress.request_held[*]
 FLUSH_SCRIPTS = flow/scripts/eco_function.tcl flow/scripts/eco_route.sh flow/scripts/eco_route_held.py flow/scripts/eco_finish.tcl
 $(eval $(call stage,flush-eco,$(REJECTS_RESULTS)/6_final.odb $(REJECTS_RESULTS)/6_1_fill.sdc $(FLUSH_RESULTS)/1_2_yosys.v $(TOP_LATE) $(FLUSH_SCRIPTS),$(STAMPS)/rejects-eco.done $(STAMPS)/flush-synth.done,\
 	signoff run signoff/elias_acs_rejects.toml --only parasitics --out $(FLUSH_START_SPEF) -j $(ROUTE_CORES) && \

@@ -97,13 +97,15 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - No reset reaches the other domain's registers. The write side lowers
        ``s_axis_tready`` in ``cap_clk`` first, and the read side is cleared
        only after it sees the flush request through a synchronizer. The
-       write pointer has no reset and is cleared only after the request has
-       passed a ``cap_clk`` synchronizer, so its jump to 0 reaches the read
-       side while it is already flushing, whatever the skew between the two
+       write pointer has no reset and is cleared only after the same
+       request has been seen on two ``cap_clk`` edges, also when it rises
+       just after the previous flush, so its jump to 0 reaches the read side
+       while it is already flushing, whatever the skew between the two
        crossings.
      - ``reset_cap``, ``reset_core``, ``reset_both``, and
        ``tb/ingress_flush.sh`` with the request's first stage one
-       ``core_clk`` edge late
+       ``core_clk`` edge late, including a reset asserted in the cycle after
+       a flush ends
    * - R2-2
      - A message cut by a core reset joins the next one, and with some
        lengths the joined frame passes the receiver's length check.

@@ -382,11 +382,13 @@ by a handshake:
    while it sees ``core_rst_n`` asserted through its own synchronizer. The
    request lowers ``s_axis_tready`` (a ``cap_clk`` register) and holds the
    write pointer, which has no reset.
-2. The write pointer is cleared only once the request has also passed a
-   two-stage ``cap_clk`` synchronizer, at least two ``cap_clk`` periods
-   (81 ns) after the request rises. The read side sees the request within
-   three ``core_clk`` cycles (30 ns), so the pointer's jump to 0, which is
-   not a Gray step, reaches it only while it is already flushing.
+2. The write pointer is cleared only once the same request has been seen
+   on two ``cap_clk`` edges (``request_held``), at least two ``cap_clk``
+   periods (81 ns) after the request rises. The count starts again with
+   every request, also with one that rises within two cycles of the end of
+   the previous flush. The read side sees the request within three
+   ``core_clk`` cycles (30 ns), so the pointer's jump to 0, which is not a
+   Gray step, reaches it only while it is already flushing.
 3. The read side, once it sees the request, stops popping, clears the read
    pointer and the instant being assembled, and acknowledges when both
    pointers read 0.

@@ -4,7 +4,7 @@
    logic [3:0]  write_binary;
    logic [3:0]  write_gray;
    logic        flush_request;
-+  logic        request_held;
++  logic [1:0]  request_held;
    logic        ack_armed;
    logic        core_running;
    logic        ack_seen;
@@ -16,29 +16,12 @@
    logic [3:0]  write_next;
    logic [3:0]  read_binary_seen;
    logic [3:0]  level_next;
-@@ -64,6 +66,16 @@
-     .q     (read_gray_seen)
-   );
- 
-+  // The write pointer has no reset. It holds while a flush is requested and is
-+  // cleared only once the request has passed its own synchronizer, so the core
-+  // sees the request before the pointer's jump to 0, which is not a Gray step.
-+  acs_sync u_request_held (
-+    .clk   (cap_clk),
-+    .rst_n (1'b1),
-+    .d     (flush_request),
-+    .q     (request_held)
-+  );
-+
-   // flush request and write pointer
-   // An acknowledge counts only after it has been seen low during this request,
-   // so a late acknowledge of the previous flush cannot end a new one.
-@@ -71,28 +83,38 @@
+@@ -71,27 +73,48 @@
      accept           = s_axis_tvalid && s_axis_tready;
      flush_done       = core_running && ack_armed && ack_seen && (read_gray_seen == 4'd0);
      request_next     = !core_running || (flush_request && !flush_done);
 -    write_next       = request_next ? 4'd0 : write_binary + {3'd0, accept};
-+    write_clear      = flush_request && request_held;
++    write_clear      = flush_request && request_held[1];
      read_binary_seen = read_gray_seen ^ {1'b0, read_gray_seen[3:1]} ^ {2'b0, read_gray_seen[3:2]} ^ {3'b0, read_gray_seen[3]};
 -    level_next       = write_next - read_binary_seen;
 +  end
@@ -69,12 +52,22 @@
      end
    end
  
-   always_ff @(posedge cap_clk) begin
++  // The write pointer has no reset. It holds while a flush is requested and is
++  // cleared only once the same request has been seen on two cap_clk edges, so
++  // the core sees the request before the pointer's jump to 0, which is not a
++  // Gray step. The count restarts with every request, also one that rises
++  // just after the previous flush. It has no reset, so that at power-up the
++  // pointer is cleared while cap_rst_n is still asserted.
++  always_ff @(posedge cap_clk) begin
++    request_held[0] <= flush_request;
++    request_held[1] <= request_held[0] && flush_request;
++  end
++
++  always_ff @(posedge cap_clk) begin
 +    write_binary <= write_next;
 +    write_gray   <= write_next ^ {1'b0, write_next[3:1]};
 +  end
 +
-+  always_ff @(posedge cap_clk) begin
+   always_ff @(posedge cap_clk) begin
      if (accept)
        storage[write_binary[2:0]] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
-   end

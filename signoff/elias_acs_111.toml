@@ -35,4 +35,4 @@ fails = "bench"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.storage"]
-reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written and no flush is seen; the pointer is cleared only after the flush request has passed a cap_clk synchronizer, so its jump to 0 reaches core_clk while reads are stopped"
+reason = "FIFO words written on cap_clk and read on core_clk only while the synchronized Gray write pointer shows them written and no flush is seen; the pointer is cleared only after the same flush request has been seen on two cap_clk edges, so its jump to 0 reaches core_clk while reads are stopped"

@@ -221,10 +221,34 @@ module ingress_flush_tb;
   end
 
   // core side scoreboard
-  bit scoring;
-  bit window;
-  int window_edges;
-  int popped;
+  bit    scoring;
+  bit    window;
+  int    window_edges;
+  bit    window_wait_low;
+  int    popped;
+  beat_t allowed_beat;
+  bit    allowed_pending;
+  bit    allowed_popped;
+  beat_t stale_words [$];
+
+  function automatic string origin(beat_t beat);
+    foreach (stale_words[i])
+      if (stale_words[i] === beat)
+        return ", written before the first reset";
+    return "";
+  endfunction
+
+  // The beat accepted just before a back-to-back reset may be lost with the
+  // FIFO. It is dropped from the expected beats once the flush is seen.
+  function automatic void drop_allowed();
+    int i;
+    i = 0;
+    while (i < expected.size() && expected[i] !== allowed_beat)
+      i++;
+    if (i < expected.size())
+      expected.delete(i);
+    allowed_pending = 1'b0;
+  endfunction
 
   always @(posedge core_clk) begin
     if (scoring) begin
@@ -235,9 +259,10 @@ module ingress_flush_tb;
         window_edges++;
 
       if (beat_valid === 1'b1 && beat_ready) begin
-        if (window)
-          fail($sformatf("stale beat popped %0d core_clk edges after the assertion, before flush was seen: %s",
-                         window_edges, describe({beat_last, beat_user, beat_data})));
+        if (window && !(allowed_pending && {beat_last, beat_user, beat_data} === allowed_beat))
+          fail($sformatf("stale beat popped %0d core_clk edges after the assertion, before flush was seen: %s%s",
+                         window_edges, describe({beat_last, beat_user, beat_data}),
+                         origin({beat_last, beat_user, beat_data})));
         else if (expected.size() == 0)
           fail($sformatf("beat popped that was not accepted or was already popped: %s",
                          describe({beat_last, beat_user, beat_data})));
@@ -245,13 +270,23 @@ module ingress_flush_tb;
           fail($sformatf("beat popped out of order: %s, expected %s",
                          describe({beat_last, beat_user, beat_data}), describe(expected[0])));
         else begin
+          if (expected[0] === allowed_beat) begin
+            allowed_popped  = 1'b1;
+            allowed_pending = 1'b0;
+          end
           void'(expected.pop_front());
           popped++;
         end
       end
 
-      if (window && flush === 1'b1)
+      // a window opened during an earlier flush closes only on the next one
+      if (window && flush === 1'b0)
+        window_wait_low = 1'b0;
+      if (window && flush === 1'b1 && !window_wait_low) begin
         window = 1'b0;
+        if (allowed_pending)
+          drop_allowed();
+      end
     end
   end
 
@@ -428,6 +463,330 @@ module ingress_flush_tb;
       group_failed++;
   endtask
 
+  // back-to-back resets
+  // E is the cap_clk edge at which s_axis_tready rises after the first reset,
+  // and one beat is accepted at E+1. The second reset is asserted a phase
+  // after edge E+1, or for an early core reset after edge E-2 so that its
+  // request can rise at E+1. E of the early case is predicted from the cases
+  // before it with the same first reset, which the simulation repeats exactly.
+  localparam real FIRST_CAP_PHASE = 20.3;
+  localparam int  FIFO_DEPTH = 8;
+
+  real     first_core_phases [3];
+  real     second_phases [6];
+  int      flush_end_edges [2][2][3];
+  int      request_rise_edge;
+  realtime request_rise_time;
+  int      group_count;
+  real     group_phase_first;
+  real     group_phase_last;
+  real     group_before_first;
+  real     group_before_last;
+  int      group_rise_first;
+  int      group_rise_last;
+  int      group_async_first;
+  int      group_async_last;
+
+  always @(posedge dut.flush_request) begin
+    if (request_rise_edge < 0) begin
+      request_rise_edge = cap_edges;
+      request_rise_time = $realtime;
+    end
+  end
+
+  function automatic realtime edge_time(input int number);
+    return CAP_START + (number - 1) * CAP_PERIOD;
+  endfunction
+
+  function automatic real time_to_core_clk(input realtime moment);
+    real offset;
+    offset = moment - CORE_PERIOD / 2.0;
+    return CORE_PERIOD - (offset - CORE_PERIOD * $floor(offset / CORE_PERIOD));
+  endfunction
+
+  function automatic string edge_name(input int offset);
+    if (offset < 0)
+      return $sformatf("E%0d", offset);
+    return $sformatf("E+%0d", offset);
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  task automatic await_ready(input int limit);
+    int edges;
+    edges = 0;
+    while (s_axis_tready !== 1'b1 && edges < limit) begin
+      @(posedge cap_clk);
+      #0.1;
+      edges++;
+    end
+  endtask
+
+  task automatic check_release_ready(input int ready_edge, input int release_edges, input realtime release_time,
+                                     input string step);
+    int rise;
+    rise = ready_edge - release_edges;
+    if (ready_edge < 0)
+      fail($sformatf("s_axis_tready still low %0d cap_clk cycles after the %s release", 4 * READY_LIMIT, step));
+    else begin
+      if (rise > READY_LIMIT)
+        fail($sformatf("s_axis_tready rose %0d cap_clk cycles after the %s release, limit %0d", rise, step, READY_LIMIT));
+      if (rise > ready_worst) begin
+        ready_worst = rise;
+        ready_worst_time = edge_time(ready_edge) - release_time;
+        ready_worst_case = case_name;
+      end
+      if (rise > group_ready_worst)
+        group_ready_worst = rise;
+    end
+  endtask
+
+  task automatic set_reset(input int kind, input logic level);
+    if (kind == CAP_RESET)
+      cap_rst_n = level;
+    else
+      core_rst_n = level;
+  endtask
+
+  // one back-to-back case
+  task automatic run_back_case(input int first_kind, input int first_index, input int second_kind,
+                               input int second_edge, input real phase);
+    string   first_name;
+    string   second_name;
+    string   request_name;
+    string   first_case;
+    real     cap_phase;
+    real     second_before;
+    beat_t   first_beat;
+    realtime assertion_time;
+    realtime release_time;
+    realtime second_time;
+    int      release_edges;
+    int      ready_edge;
+    int      predicted;
+    int      edges;
+    int      offset;
+
+    case_index++;
+    case_failed = 1'b0;
+    ready_low_reported = 1'b0;
+    first_name = first_kind == CAP_RESET ? "cap" : "core";
+    second_name = second_kind == CAP_RESET ? "cap" : "core";
+    request_name = late_request ? "late" : "same-edge";
+    case_name = $sformatf("%s then %s reset, request %s", first_name, second_name, request_name);
+
+    // stale words in every address
+    stale_words.delete();
+    repeat (FIFO_DEPTH)
+      stale_words.push_back(make_beat());
+    foreach (stale_words[i])
+      pending.push_back(stale_words[i]);
+    wait_drained("stale fill");
+
+    // first reset
+    wait_for_phase(first_core_phases[first_index], FIRST_CAP_PHASE, cap_phase);
+    assertion_time = $realtime;
+    first_case = $sformatf("%s, first asserted %0.2f ns before core_clk and %0.2f ns after cap_clk",
+                           case_name, first_core_phases[first_index], cap_phase);
+    case_name = first_case;
+    window = 1'b1;
+    window_edges = 0;
+    window_wait_low = 1'b0;
+    assertion_edges = cap_edges;
+    ready_check_from = cap_edges + (first_kind == CAP_RESET ? 1 : READY_LOW_LIMIT + 1);
+    ready_low_required = 1'b1;
+    set_reset(first_kind, 1'b0);
+
+    // one beat for edge E+1
+    edges = 0;
+    while (s_axis_tready !== 1'b0 && edges <= READY_LOW_LIMIT) begin
+      @(posedge cap_clk);
+      #0.1;
+      edges++;
+    end
+    case_index++;
+    round_index = 0;
+    first_beat = make_beat();
+    pending.push_back(first_beat);
+    first_beat_pending = 1'b1;
+    allowed_beat = first_beat;
+    allowed_popped = 1'b0;
+
+    // first release
+    wait_until(assertion_time + RESET_LENGTH);
+    set_reset(first_kind, 1'b1);
+    release_time = $realtime;
+    release_edges = cap_edges;
+    ready_low_required = 1'b0;
+    awaiting_ready = 1'b1;
+
+    // second assertion time
+    predicted = flush_end_edges[late_request][first_kind][first_index];
+    ready_edge = -1;
+    if (second_edge > 0) begin
+      await_ready(4 * READY_LIMIT);
+      if (s_axis_tready === 1'b1) begin
+        ready_edge = cap_edges;
+        flush_end_edges[late_request][first_kind][first_index] = ready_edge - release_edges;
+      end
+      second_time = edge_time(ready_edge + second_edge) + phase;
+    end else begin
+      if (predicted < 0) begin
+        fail("no earlier case with this first reset to predict edge E from");
+        predicted = READY_LIMIT;
+      end
+      second_time = edge_time(release_edges + predicted + second_edge) + phase;
+      if (second_time <= $realtime)
+        fail($sformatf("edge E%0d predicted before the first release", second_edge));
+    end
+    wait_until(second_time);
+    if (s_axis_tready === 1'b1 && second_edge <= 0)
+      fail("s_axis_tready rose before the predicted edge E");
+    if (window) begin
+      fail("flush never rose after the first assertion");
+      window = 1'b0;
+    end
+
+    // second reset
+    second_before = time_to_core_clk($realtime);
+    case_name = $sformatf("%s, second asserted %0.2f ns after edge %s and %0.2f ns before core_clk",
+                          first_case, phase, edge_name(second_edge), second_before);
+    assertion_time = $realtime;
+    window = 1'b1;
+    window_edges = 0;
+    window_wait_low = flush === 1'b1;
+    allowed_pending = !allowed_popped;
+    request_rise_edge = -1;
+    assertion_edges = cap_edges;
+    ready_check_from = cap_edges + (second_kind == CAP_RESET ? 1 : READY_LOW_LIMIT + 1);
+    ready_low_required = 1'b1;
+    set_reset(second_kind, 1'b0);
+
+    // edge E of an early reset
+    if (second_edge <= 0) begin
+      await_ready(4 * READY_LIMIT);
+      if (s_axis_tready === 1'b1)
+        ready_edge = cap_edges;
+      if (ready_edge != release_edges + predicted)
+        fail($sformatf("s_axis_tready rose at cap_clk edge %0d after the first release, %0d predicted from the earlier cases",
+                       ready_edge - release_edges, predicted));
+    end
+    check_release_ready(ready_edge, release_edges, release_time, "first");
+
+    // beat of edge E+1
+    edges = 0;
+    while ((s_axis_tready !== 1'b0 || first_beat_pending) && edges <= READY_LOW_LIMIT + 2) begin
+      @(posedge cap_clk);
+      #0.1;
+      edges++;
+    end
+    if (first_beat_pending)
+      fail("the beat offered at the first release was not accepted before the second reset");
+    else if (first_accept_edge != first_ready_edge || first_ready_edge != ready_edge + 1)
+      fail($sformatf("the beat offered at the first release was accepted at cap_clk edge %s, s_axis_tready was first high at edge %s",
+                     edge_name(first_accept_edge - ready_edge), edge_name(first_ready_edge - ready_edge)));
+
+    // next beats
+    first_beat_pending = 1'b1;
+    repeat (FOLLOWING_BEATS + 1)
+      pending.push_back(make_beat());
+
+    // second release
+    wait_until(assertion_time + RESET_LENGTH);
+    set_reset(second_kind, 1'b1);
+    release_time = $realtime;
+    release_edges = cap_edges;
+    ready_low_required = 1'b0;
+    awaiting_ready = 1'b1;
+    await_ready(4 * READY_LIMIT);
+    check_release_ready(s_axis_tready === 1'b1 ? cap_edges : -1, release_edges, release_time, "second");
+
+    // first beat and its followers
+    wait_drained("after the release");
+    if (first_beat_pending)
+      fail("the first beat after the second reset was never accepted");
+    else if (first_accept_edge != first_ready_edge)
+      fail($sformatf("the first beat was accepted at cap_clk edge %0d, s_axis_tready was first high at edge %0d",
+                     first_accept_edge - release_edges, first_ready_edge - release_edges));
+    if (window) begin
+      fail("flush never rose after the second assertion");
+      window = 1'b0;
+      allowed_pending = 1'b0;
+    end
+
+    // request rise
+    if (request_rise_edge >= 0 && ready_edge >= 0) begin
+      offset = request_rise_edge - ready_edge;
+      if (request_rise_time - edge_time(request_rise_edge) > 0.001) begin
+        group_async_first = offset < group_async_first ? offset : group_async_first;
+        group_async_last = offset > group_async_last ? offset : group_async_last;
+      end else begin
+        group_rise_first = offset < group_rise_first ? offset : group_rise_first;
+        group_rise_last = offset > group_rise_last ? offset : group_rise_last;
+      end
+    end
+
+    group_phase_first = phase < group_phase_first ? phase : group_phase_first;
+    group_phase_last = phase > group_phase_last ? phase : group_phase_last;
+    group_before_first = second_before < group_before_first ? second_before : group_before_first;
+    group_before_last = second_before > group_before_last ? second_before : group_before_last;
+    group_cases++;
+    if (case_failed)
+      group_failures++;
+  endtask
+
+  function automatic string describe_rises();
+    string text;
+    text = "";
+    if (group_rise_first <= group_rise_last) begin
+      if (group_rise_first == group_rise_last)
+        text = $sformatf("at edge %s", edge_name(group_rise_first));
+      else
+        text = $sformatf("at edges %s to %s", edge_name(group_rise_first), edge_name(group_rise_last));
+    end
+    if (group_async_first <= group_async_last) begin
+      if (text != "")
+        text = {text, " and "};
+      text = {text, $sformatf("with the assertion before edge %s", edge_name(group_async_last + 1))};
+    end
+    if (text == "")
+      text = "never";
+    return {"requests rose ", text};
+  endfunction
+
+  task automatic run_back_group(input int second_kind, input int second_edge, input bit late);
+    string kind_name;
+    string request_name;
+    kind_name = second_kind == CAP_RESET ? "cap" : "core";
+    request_name = late ? "one core_clk edge late" : "same-edge";
+    group_messages = 0;
+    group_cases = 0;
+    group_failures = 0;
+    group_ready_worst = 0;
+    group_phase_first = CAP_PERIOD;
+    group_phase_last = 0.0;
+    group_before_first = CORE_PERIOD;
+    group_before_last = 0.0;
+    group_rise_first = 1000;
+    group_rise_last = -1000;
+    group_async_first = 1000;
+    group_async_last = -1000;
+    set_late_request(late);
+    foreach (first_core_phases[f])
+      foreach (second_phases[q])
+        for (int first_kind = CAP_RESET; first_kind <= CORE_RESET; first_kind++)
+          run_back_case(first_kind, f, second_kind, second_edge, second_phases[q]);
+    $display("%s reset after a flush, request %s: %0d cases, %0d failed, asserted %0.2f to %0.2f ns after edge %s and %0.2f to %0.2f ns before core_clk, %s, s_axis_tready at most %0d cap_clk cycles after the release",
+             kind_name, request_name, group_cases, group_failures, group_phase_first, group_phase_last,
+             edge_name(second_edge), group_before_first, group_before_last, describe_rises(), group_ready_worst);
+    group_count++;
+    if (group_failures > 0)
+      group_failed++;
+  endtask
+
   initial begin
     case_name = "power-up";
     core_rst_n = 1'b0;
@@ -447,6 +806,18 @@ module ingress_flush_tb;
     cap_phases[2] = 20.3;
     cap_phases[3] = 30.5;
     cap_phases[4] = 40.39;
+    first_core_phases[0] = 1.8;
+    first_core_phases[1] = 5.1;
+    first_core_phases[2] = 8.4;
+    second_phases[0] = 0.3;
+    second_phases[1] = 9.1;
+    second_phases[2] = 17.9;
+    second_phases[3] = 26.7;
+    second_phases[4] = 35.5;
+    second_phases[5] = 40.39;
+    foreach (flush_end_edges[l, k, f])
+      flush_end_edges[l][k][f] = -1;
+    request_rise_edge = 0;
 
     // power-up with both resets
     #300;
@@ -468,6 +839,15 @@ module ingress_flush_tb;
     run_group(CORE_RESET, 1'b1);
     run_group(CAP_RESET, 1'b0);
     run_group(CORE_RESET, 1'b0);
+    group_count = 4;
+
+    $display("back-to-back resets: a cap or core reset and its flush, s_axis_tready high from cap_clk edge E, one beat accepted at E+1, then a second reset");
+    run_back_group(CAP_RESET, 1, 1'b1);
+    run_back_group(CORE_RESET, 1, 1'b1);
+    run_back_group(CORE_RESET, -2, 1'b1);
+    run_back_group(CAP_RESET, 1, 1'b0);
+    run_back_group(CORE_RESET, 1, 1'b0);
+    run_back_group(CORE_RESET, -2, 1'b0);
 
     $display("worst release to s_axis_tready: %0d cap_clk cycles (%0.2f ns) after the later release, limit %0d, in %s",
              ready_worst, ready_worst_time, READY_LIMIT, ready_worst_case);
@@ -475,7 +855,7 @@ module ingress_flush_tb;
     if (failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d failures in %0d of 4 groups, first in %s", failures, group_failed, first_failure);
+      $display("BENCH FAIL %0d failures in %0d of %0d groups, first in %s", failures, group_failed, group_count, first_failure);
     $finish(0);
   end
 
