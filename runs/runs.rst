@@ -455,3 +455,29 @@ table.
      - 33,126
      - 653,308
      - flush-1
+   * - flush-2
+     - ``acs_pair``
+     - 64d1a10
+     - GDS of run flush-1, SIGNOFF PASS
+     - 0
+     - 0
+     - +0.565
+     - +0.081
+     - 0
+     - 0
+     - 19,300
+     - 749,594
+     - flush-2
+   * - flush-2
+     - ``elias_acs``
+     - 59e1274 (patches)
+     - flush ECO with the mended request count, held routing, to GDS; SIGNOFF OPEN (mutants, a fault of the command)
+     - 0
+     - 0
+     - +1.296
+     - +0.046
+     - 0
+     - 0
+     - 33,130
+     - 653,793
+     - flush-2

@@ -66,7 +66,7 @@ elias_acs_flush,bench_idle_start_ns,3.18708e+06
 elias_acs_flush,bench_load_end_ns,1.3056e+06
 elias_acs_flush,bench_load_start_ns,919914
 elias_acs_flush,bench_sweep_cycles,528
-elias_acs_flush,cell_area_um2,599977
+elias_acs_flush,cell_area_um2,600013
 elias_acs_flush,core_area_um2,5.88888e+06
 elias_acs_flush,die_area_um2,6.08766e+06
 elias_acs_flush,excepted_endpoints,8040
@@ -74,11 +74,11 @@ elias_acs_flush,exceptions,10
 elias_acs_flush,hold_slack_ns,0.046349
 elias_acs_flush,max_delays_ns,50
 elias_acs_flush,period_ns,10
-elias_acs_flush,power_mw,86.1256
+elias_acs_flush,power_mw,86.1255
 elias_acs_flush,setup_slack_ns,1.29552
-elias_acs_flush,synth_cells,30788
+elias_acs_flush,synth_cells,30921
 elias_acs_flush,timed_endpoints,26052
-elias_acs_flush,wire_length_um,1.82398e+06
+elias_acs_flush,wire_length_um,1.824e+06
 elias_acs_rejects,bench_idle_end_ns,6.91611e+06
 elias_acs_rejects,bench_idle_start_ns,3.18708e+06
 elias_acs_rejects,bench_load_end_ns,1.3056e+06

@@ -12,17 +12,19 @@ east of it.
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
 The delivered top is release 1.2 with the ingress flush mend, a second ECO
-(`elias_acs_flush`, runs/flush-1.rst). Release 1.2's write pointer was
-cleared in the same event that raised the flush request of a reset, so with
-the request's crossing one `core_clk` edge slower than the pointer's,
-dispatch could pop a stale FIFO word after a capture reset. The pointer now
-has no reset and is cleared only after the request has passed a `cap_clk`
-synchronizer. The ECO copies the cones of 10 registers into release 1.2's
-routed top (48 cells added, 28 removed, none moved or resized, 109 nets
-rerouted with the other wiring held), and `tb/ingress_flush.sh` shows the
-stale pop on release 1.2's ingress and none on the mend. It was built and
-run through sign-off in the working build, and it has not been released
-from a fresh clone.
+(`elias_acs_flush`, runs/flush-1.rst and runs/flush-2.rst). Release 1.2's
+write pointer was cleared in the same event that raised the flush request
+of a reset, so with the request's crossing one `core_clk` edge slower than
+the pointer's, dispatch could pop a stale FIFO word after a reset. The
+pointer now has no reset and is cleared only once the same request has been
+seen on two `cap_clk` edges, also when the request rises in the cycle after
+the previous flush ends. The ECO copies the cones of 10 registers into
+release 1.2's routed top (52 cells added, 28 removed, none moved or
+resized, 118 nets rerouted with the other wiring held). `tb/ingress_flush.sh`
+shows stale pops on release 1.2's ingress and on the mend's first version
+(eco/flush.patch at commit 59ab28f, run flush-1), and none on this one. It
+was built and run through sign-off in the working build, and it has not
+been released from a fresh clone.
 
 Release 1.2 (commit 9f0e4e3, runs/release-1.2.rst) adds a count of rejected
 frames to the status message header (bits 13:8), made as an ECO on release
@@ -43,12 +45,10 @@ SIGNOFF OPEN for its top on the same mutant row.
 
 The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
 PASS and passes its release bars. The delivered top `elias_acs_flush`
-gave SIGNOFF FAIL on the mutant bar alone, whose row was added to
-signoff/pending after the run as a fault of the `signoff` command: its
-proofs stop at a CPU limit that its patience setting does not raise. The
-mutant bar run again with the row in place is open on it, with the same
-verdicts. Every
-other check of the top passes, the ECO's goals included. The project's output comparison
+gives SIGNOFF OPEN on the mutant bar alone, whose row is in
+signoff/pending as a fault of the `signoff` command: its proofs stop at a
+CPU limit that its patience setting does not raise. Every other check of
+the top passes, the ECO's goals and both planted faults included. The project's output comparison
 stands in for the mutant bar. On the delivered top, flat timing closes
 across both levels, and idle power, loop latency, scan shift, the
 four-state check, the flush race, the model check and the layout checks
@@ -56,25 +56,26 @@ pass.
 
 ## Targets and results
 
-The figures are from run flush-1 (runs/flush-1.rst): `make signoff` in a
-build folder that started empty, at commit ba0147c. The partition, release
-1.1's top and release 1.2's ECO were rebuilt with release 1.2's figures (RTL
-of commit 64d1a10 and eco/rejects.patch), and the ECO script of this commit
-gave release 1.2's ECO database byte for byte as that of commit c11fe65.
-The top's figures are the flush ECO's. The picture
-is the flush ECO's routed top. Excerpts are in runs/flush-1/.
+The figures are from run flush-2 (runs/flush-2.rst): `make signoff` at
+commit 59e1274 in the build folder of run flush-1, which started empty at
+commit ba0147c. Run flush-2 rebuilt only the flush ECO. The partition,
+release 1.1's top and release 1.2's ECO are run flush-1's, with release
+1.2's figures (RTL of commit 64d1a10 and eco/rejects.patch), and the ECO
+script gave release 1.2's ECO database byte for byte as that of commit
+c11fe65 (runs/flush-1.rst). The top's figures are the flush ECO's. The
+picture is the flush ECO's routed top. Excerpts are in runs/flush-2/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS in release 1.2 | runs/flush-1/acs_pair_signoff.txt, runs/release-1.2/acs_pair_release.txt |
-| `elias_acs_flush` sign-off (the delivered top) | SIGNOFF PASS | FAIL on `mutants` alone (tool, now in signoff/pending), 31 checks pass, goals and planted fault included | runs/flush-1/elias_acs_flush_signoff.txt |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS in release 1.2 | runs/flush-2/acs_pair_signoff.txt, runs/release-1.2/acs_pair_release.txt |
+| `elias_acs_flush` sign-off (the delivered top) | SIGNOFF PASS | OPEN on `mutants` alone (tool, in signoff/pending), 31 checks pass, goals and both planted faults included | runs/flush-2/elias_acs_flush_signoff.txt |
 | setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; top +1.296 ns | signoff |
 | hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; top +0.046 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners on the delivered top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/flush-1/flat_timing.txt |
-| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/flush-1/model_check.txt |
-| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/flush-1/loop_latency.txt |
+| flat timing across both levels | closes | closes in both modes at both corners on the delivered top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/flush-2/flat_timing.txt |
+| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/flush-2/model_check.txt |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/flush-2/loop_latency.txt |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; top 6.7% (1.155 of 17.128 mW), final layouts | `scripts/idle_power.sh`, runs/flush-1/idle_power.txt |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; top 6.7% (1.155 of 17.128 mW), final layouts | `scripts/idle_power.sh`, runs/flush-2/idle_power.txt |
 | static IR drop | 1.5% a level | `acs_pair` 0.086%; top 0.077% | signoff |
 | DRC, LVS, routing, antennas | clean | clean at both levels; the top judges the partitions' pins by their antenna values | signoff |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
@@ -83,12 +84,12 @@ is the flush ECO's routed top. Excerpts are in runs/flush-1/.
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
 | cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,788 after synthesis, 33,126 placed (release 1.1's top 30,696 and 32,858; the specification, RTL, gives the causes) | signoff |
-| scan chains | every chain shifts | 2 partition and 15 top chains pass on the delivered top; longest 643 flops | `scripts/scan_shift.sh`, runs/flush-1/scan_top.txt |
-| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/flush-1/layout.txt |
-| flush ECO | cells added, removed, moved, resized and nets rerouted within the goals (60, 45, 0, 0, 170) | 48, 28, 0, 0, 109 | runs/flush-1.rst |
+| cells, `elias_acs` own | about 15,000 | 30,921 after synthesis, 33,130 placed (release 1.1's top 30,696 and 32,858; the specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass on the delivered top; longest 643 flops | `scripts/scan_shift.sh`, runs/flush-2/scan_top.txt |
+| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/flush-2/layout.txt |
+| flush ECO | cells added, removed, moved, resized and nets rerouted within the goals (64, 45, 0, 0, 170) | 52, 28, 0, 0, 118 | runs/flush-2.rst |
 | ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 | runs/release-1.2.rst, runs/rejects-2.rst |
-| flush race | no stale beat between a reset's assertion and the flush | 300 cases pass with the request's crossing one `core_clk` edge late or not; release 1.2's ingress fails 150 | `tb/ingress_flush.sh`, runs/flush-1/ingress_flush.txt |
+| flush race | no stale beat between a reset's assertion and the flush | 516 cases pass (single resets, and resets in the cycle after a flush ends), with the request's crossing one `core_clk` edge late or not; the mend's first version fails 10, release 1.2's ingress 324 | `tb/ingress_flush.sh`, runs/flush-2/ingress_flush.txt |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## The 111 MHz grade
@@ -167,9 +168,9 @@ partial-sum layer checks; hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
 test case `rejects`, sign-off configuration and release build from a fresh
 clone, with the output comparison of its mutant survivors; the flush ECO
-(its patch eco/flush.patch, stage, sign-off configuration with goals and a
-planted fault, and the unit bench `tb/ingress_flush.sh` of the race, seen
-to fail on release 1.2's ingress); CI (18 steps in 10:50 on a clean clone of 18c27ac with an empty HOME; later commits change documents and run records only).
+(its patch eco/flush.patch, stage, sign-off configuration with goals and
+two planted faults, and the unit bench `tb/ingress_flush.sh` of the race,
+seen to fail on release 1.2's ingress and on the mend's first version); CI (18 steps in 8:06 on a clean clone of 59e1274 with an empty HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst). The delivered top
@@ -178,12 +179,12 @@ adds eco/rejects.patch and eco/flush.patch to it.
 Open, listed in signoff/pending:
 
 - `elias_acs_flush:mutants` (a fault of the command) on the delivered top:
-  25 of 30 caught against a bar of 26. Run again here, signoff 1.6d proved
-  survivor 3 of release 1.2's draw equivalent, and the proofs of the other
-  five still stop at its CPU limit. `scripts/mutant_compare.sh` finds
-  every top output of the five survivors and two surviving control mutants
-  equal to the unmutated design's in all 420 runs
-  (runs/flush-1/mutant_compare.txt).
+  25 of 30 caught against a bar of 26. Run again in runs flush-1 and
+  flush-2, signoff 1.6d proved survivor 3 of release 1.2's draw equivalent,
+  and the proofs of the other five still stop at its CPU limit.
+  `scripts/mutant_compare.sh` finds every top output of the five survivors
+  and two surviving control mutants equal to the unmutated design's in all
+  420 runs (runs/flush-2/mutant_compare.txt).
 - `elias_acs:mutants` (a fault of the command): 24 of 30 caught against a
   bar of 26. The proof of each survivor stops at 20 s of CPU, and
   `patience = 4` left that limit unchanged, with signoff 1.6d as before
@@ -243,10 +244,10 @@ Other known limits:
   state through reset (runs/rejects-1.rst). Its outputs do not show it; the
   ECO's patched testbench gives the resets a falling edge.
 - The flush race bench models the skew between the two crossings as a
-  whole `core_clk` edge, with the FIFO empty and one reset at a time. A
-  synchronizer that catches mixed pointer bits at the jump to 0 is not
-  simulated; the mend makes it harmless, because the read side is already
-  flushing then.
+  whole `core_clk` edge, with one reset at a time and the FIFO empty or
+  holding one beat at the assertion. A synchronizer that catches mixed
+  pointer bits at the jump to 0 is not simulated; the mend makes it
+  harmless, because the read side is already flushing then.
 - A 240-bit frame (a 28-byte payload) does not fit in one beam pass with its
   flags, so AIS messages hold 27 bytes at most in practice.
 
@@ -254,7 +255,7 @@ Other known limits:
 
 A clone of the repository carries no tags, so each release is named by its
 commit; the tag is only a convenience. The delivered top, release 1.2 with
-the flush ECO, is not yet a release (run flush-1 in the working build).
+the flush ECO, is not yet a release (run flush-2 in the working build).
 
 Release 1.2 is commit 9f0e4e3 (tag `v1.2`), with its record in
 runs/release-1.2.rst. A fresh clone of that commit with an empty build
@@ -292,7 +293,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are its ECO's. At the head, `make handoff` writes the flush ECO's top views, which run flush-1 built in the working build.
+The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are its ECO's. At the head, `make handoff` writes the flush ECO's top views, which run flush-2 built in the working build.
 
 ## Tools
 
@@ -310,7 +311,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make eco` | the release 1.2 ECO on release 1.1's top (eco/rejects.patch applied to build/eco/rejects; with `ECO_ROUTE=held` its touched nets are routed with every other net's wiring held, runs/rejects-2.rst), then the flush ECO on it (eco/flush.patch on build/eco/flush, always routed held); both run flow/scripts/eco_function.tcl |
 | `make signoff` | `make route` and `make eco`, then signoff of the partition and of the delivered top, the project's own checks on that top, the hand-off and the model check (scripts/signoff.sh; `SIGNOFF_RECORD=1` records the figures); outside CI |
 | `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the flush ECO |
-| `tb/ingress_flush.sh FILE` | the flush race on an ingress source, with the request's crossing one `core_clk` edge late and not |
+| `tb/ingress_flush.sh FILE` | the flush race on an ingress source, with single resets and with resets in the cycle after a flush ends, the request's crossing one `core_clk` edge late and not |
 | `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
 | `make handoff-111` | the grade's views in build/handoff-111, under the release's file names |
 | `make check-layout-111`, `make bus-report-111` | the layout checks and the bus report on the grade's final layouts |
