@@ -17,7 +17,7 @@ FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tc
 PAIR_SETTINGS = $(FLOW_SETTINGS) flow/acs_pair/config.mk
 TOP_SETTINGS = $(FLOW_SETTINGS) flow/elias_acs/config.mk
 
-.PHONY: all synth place route views eco check-floorplan check-layout bus-report signoff handoff ci-place signoff-early FORCE
+.PHONY: all synth place route views eco check-floorplan check-layout check-antennas bus-report signoff handoff ci-place signoff-early FORCE
 all: place check-floorplan
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -102,7 +102,7 @@ $(eval $(call stage,top-eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gd
 	$(TOP) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds))
 
 # Release 1.2 changes the function of the routed top by an ECO. The frozen
-# design above still builds release 1.1. The change to its RTL, model,
+# design above still builds release 1.1's RTL. The change to its RTL, model,
 # testbench and cases is one patch, applied to a copy, and the copy's RTL is
 # synthesized with the top's own settings in a variant of its own.
 ECO_TREE = build/eco/rejects
@@ -193,6 +193,18 @@ check-layout: $(STAMPS)/pair-final.done $(STAMPS)/flush-eco.done
 	  CHECK_ODB=$(FLUSH_RESULTS)/6_final.odb || status=1; \
 	$(TOP) run RUN_SCRIPT=flow/scripts/check_psum_layers.tcl RUN_LOG_NAME_STEM=check_psum_layers \
 	  CHECK_ODB=$(FLUSH_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# antenna ratios of both levels' GDS, with the macros' own metal and gates,
+# where a driver or diode protects a gate only from the metal that joins it;
+# both levels run even when the first fails
+ANTENNA_THREADS ?= 4
+check-antennas: $(STAMPS)/pair-final.done $(STAMPS)/flush-eco.done
+	status=0; \
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna_strict.sh $(PAIR_RESULTS)/6_final.gds acs_pair \
+	  $(PAIR_RESULTS)/6_final.odb build/antenna/acs_pair || status=1; \
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna_strict.sh $(FLUSH_RESULTS)/6_final.gds elias_acs \
+	  $(FLUSH_RESULTS)/6_final.odb build/antenna/elias_acs || status=1; \
 	exit $$status
 
 # routed length, layers, repeaters and registers of every bus between the

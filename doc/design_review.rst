@@ -9,7 +9,9 @@ routed design added R3-1 to R3-8, and a reading of release 1.0's hand-off
 as a chip integrator would use it added R4-1 to R4-4. Work on the release
 1.2 ECO found R5-1 to R5-4. The timing plan of the 111 MHz grade was
 reviewed before its first run by a reviewer who had no part in it, who timed
-release 1.2's layouts at 9 ns (R6-1 to R6-8). The plan and the
+release 1.2's layouts at 9 ns (R6-1 to R6-8). The kit's antenna deck, run
+on release 1.2's GDS with a driver or diode counted only from the metal that
+joins it, found R7-1. The plan and the
 Elias-ACS specification were corrected for every finding. The last column
 names the test or run that covers it. Testbench runs are ``+test=NAME`` of
 ``elias_acs_tb``.
@@ -337,3 +339,16 @@ names the test or run that covers it. Testbench runs are ``+test=NAME`` of
      - minor
      - Row corrected.
      - flat timing of the grade, scan buses
+   * - R7-1
+     - In release 1.2's partition, three slot-memory inputs and one register
+       input break the antenna ratio of 200 at Metal4 (200.6 to 222.7), in
+       all four instances, while sign-off's check passes. The memories'
+       own wiring is not in their abstracts, and the drivers are joined
+       only through Metal5.
+     - moderate
+     - A diode beside every input pin of an SRAM or partition and beside
+       every gate that one drives, placed again after the timing repair of
+       global routing, which had put a hold buffer between an input port
+       and its diode (202.0 at Metal3 on the top with the first fix).
+     - ``make check-antennas`` on both levels, seen to fail on release
+       1.2's GDS; runs antenna-1 and antenna-2

@@ -157,10 +157,25 @@ driver as joined on Metal3 as well. ``make handoff`` fails when a signal pin
 of the abstract lacks these values (``scripts/check_abstract.sh``).
 
 The flow also places an antenna diode (``sg13g2_antennanp``, the
-``EDGE_DIODE_CELL`` of the late flow settings) beside the first gate of
-every input port at both levels, and at the top beside every gate that a
-partition drives. The abstract of ``elias_acs`` carries no antenna data,
-and the chip's own wires to the top's inputs meet a diode inside the block.
+``EDGE_DIODE_CELL`` of the late flow settings) beside every gate on an
+input port's net, beside every input pin of a hardened block and beside
+every gate that a hardened block drives. The hardened blocks are the SRAMs
+at both levels and the partitions at the top. The diodes are placed before
+global routing and again, where one is missing, after the timing repair of
+that stage, which can put a hold buffer between a port and its first gate.
+The abstract of ``elias_acs`` carries no antenna data, and the chip's own
+wires to the top's inputs meet a diode inside the block.
+
+Sign-off's antenna check reads the SRAMs through their abstracts, so it
+does not see the metal and gates inside them, and the kit's antenna deck
+counts any diffusion on a net as protection at every layer. ``make
+check-antennas`` (``scripts/antenna_strict.sh``) therefore runs the kit's
+deck on the merged GDS of each level with one change: a driver or diode
+protects a gate only on the layers at and above the metal that joins it.
+It lists every net at or above the deck's limits, and fails on a ratio
+above 1.1 times the limit (220 on the metal layers). The copy reads a few
+percent above check_antennas on nets of standard cells alone (202.0 against
+199.4 on one port net), and such nets stand within that allowance.
 
 Density
 ~~~~~~~

@@ -1066,8 +1066,14 @@ applied after ``eco/rejects.patch`` to a copy in ``build/eco/flush``), flow
 variant ``flush``, and sign-off configuration
 ``signoff/elias_acs_flush.toml``. Its top is the delivered one.
 
+The antenna diodes beside the hardened blocks' pins (Integration notes,
+Antennas) changed the flow of both levels after release 1.2. At the head,
+make therefore lays out release 1.1's design with those diodes, and both
+ECOs are made again on that top. The layouts of each release are rebuilt
+from its own commit.
+
 * The frozen design's RTL, testbench, model, cases and flow stay as they
-  are, so ``make route`` still rebuilds release 1.1's databases. The change
+  are, so ``make route`` still rebuilds release 1.1's design. The change
   to the RTL, the reference model and the testbench is one patch,
   ``eco/rejects.patch``, which make applies to a copy in ``build/eco/rejects``.
   The test case ``rejects`` (tests/cases) is read only by the patched bench.

@@ -48,9 +48,10 @@ patched=build/eco/flush
   step ingress-flush tb/ingress_flush.sh $patched/rtl/top/acs_ingress.sv
   step handoff make handoff
 ) &
+step antennas make check-antennas &
 wait
 
 # the partition's views come from the hand-off, the top's from its sign-off
 step model-check env MODEL_CHECK_TOP=$top_signoff scripts/model_check.sh
 
-summary 13
+summary 14

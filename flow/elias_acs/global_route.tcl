@@ -1,4 +1,5 @@
 source flow/scripts/global_route.tcl
+set block [ord::get_db_block]
 
 # TopMetal1 and TopMetal2 have one or two tracks in a routing cell, so any
 # reduction rounds their capacity down to nothing in half the cells. They

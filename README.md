@@ -315,6 +315,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
 | `make handoff-111` | the grade's views in build/handoff-111, under the release's file names |
 | `make check-layout-111`, `make bus-report-111` | the layout checks and the bus report on the grade's final layouts |
+| `make check-antennas` | the kit's antenna deck on both levels' GDS, with a driver or diode protecting a gate only from the metal that joins it (scripts/antenna_strict.sh, about 6 minutes for the partition on 4 threads); part of `make signoff` |
 | `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
