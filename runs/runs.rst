@@ -481,3 +481,29 @@ table.
      - 33,130
      - 653,793
      - flush-2
+   * - antenna-1
+     - ``acs_pair``
+     - 64d1a10
+     - diodes beside the memories' pins and the gates they drive, to GDS; GDS antenna check: no net at or above 200; not signed off
+     - 0
+     - 0
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - antenna-1
+   * - antenna-1
+     - ``elias_acs``
+     - 64d1a10 (patches)
+     - diodes beside every block's pins, both ECOs, to GDS; GDS antenna check: one port net at 202.0; not signed off
+     - 0
+     - 0
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - antenna-1
