@@ -48,10 +48,18 @@ patched=build/eco/flush
   step ingress-flush tb/ingress_flush.sh $patched/rtl/top/acs_ingress.sv
   step handoff make handoff
 ) &
-step antennas make check-antennas &
+# the GDS antenna check, by script, because a second make beside the one in
+# the group above would race it on the stage sums
+pair_results=build/flow/results/ihp-sg13g2/acs_pair/base
+(
+  step antennas-pair scripts/antenna_strict.sh $pair_results/6_final.gds acs_pair \
+    $pair_results/6_final.odb build/antenna/acs_pair
+  step antennas-top scripts/antenna_strict.sh $top_results/6_final.gds elias_acs \
+    $top_results/6_final.odb build/antenna/elias_acs
+) &
 wait
 
 # the partition's views come from the hand-off, the top's from its sign-off
 step model-check env MODEL_CHECK_TOP=$top_signoff scripts/model_check.sh
 
-summary 14
+summary 15
