@@ -742,6 +742,10 @@ Known limits
      - 18 inputs and 55 outputs
    * - The top's cell count is about twice its estimate of 15,000.
      - 30,696 after synthesis, 32,858 placed
+   * - Two partition nets of standard cells alone read just above the
+       antenna limit in the GDS check, which check_antennas passes.
+     - 200.3 (Metal2) and 200.5 (Metal4) against 200, within the check's
+       allowance of 220; run antenna-2
    * - Density was not checked, no metal fill is inserted, and the kit's
        extra DRC rules are left out of the top's sign-off.
      - left to the chip; route-8 ran three of the six extra decks with no

@@ -492,11 +492,11 @@ table.
      - 0
      - not run
      - not counted
-     - not counted
+     - 749,594
      - antenna-1
    * - antenna-1
      - ``elias_acs``
-     - 64d1a10 (patches)
+     - 59e1274 (patches)
      - diodes beside every block's pins, both ECOs, to GDS; GDS antenna check: one port net at 202.0; not signed off
      - 0
      - 0
@@ -505,5 +505,57 @@ table.
      - 0
      - not run
      - not counted
-     - not counted
+     - 653,793
      - antenna-1
+   * - antenna-2
+     - ``acs_pair``
+     - 64d1a10
+     - diodes placed again after timing repair, to GDS; SIGNOFF PASS; GDS antenna check passes (200.5 at most)
+     - 0
+     - 0
+     - +0.597
+     - +0.064
+     - 0
+     - 0
+     - 19,993
+     - 749,594
+     - antenna-2
+   * - antenna-2
+     - ``elias_acs``
+     - 59e1274 (patches)
+     - both ECOs again on the top with the diodes, flush ECO to GDS; SIGNOFF OPEN (mutants, a fault of the command); model check fails on its range
+     - 0
+     - 0
+     - +1.059
+     - +0.050
+     - 0
+     - 0
+     - 34,128
+     - 653,793
+     - antenna-2
+   * - antenna-3
+     - ``acs_pair``
+     - 64d1a10
+     - GDS of run antenna-2, views with a wider transition range; SIGNOFF PASS, ``--release`` PASS
+     - 0
+     - 0
+     - +0.597
+     - +0.064
+     - 0
+     - 0
+     - 19,993
+     - 749,594
+     - antenna-3
+   * - antenna-3
+     - ``elias_acs``
+     - 59e1274 (patches)
+     - layouts of run antenna-2 (placement again byte for byte); SIGNOFF OPEN (mutants, a fault of the command); model check passes
+     - 0
+     - 0
+     - +1.059
+     - +0.050
+     - 0
+     - 0
+     - 34,128
+     - 653,793
+     - antenna-3

@@ -1,17 +1,17 @@
 name,figure,value
-acs_pair,cell_area_um2,257338
+acs_pair,cell_area_um2,261114
 acs_pair,core_area_um2,1.05462e+06
 acs_pair,die_area_um2,1.09911e+06
-acs_pair,excepted_endpoints,2918
+acs_pair,excepted_endpoints,2926
 acs_pair,exceptions,8
-acs_pair,hold_slack_ns,0.08082
+acs_pair,hold_slack_ns,0.063817
 acs_pair,max_delays_ns,50
 acs_pair,period_ns,10
-acs_pair,power_mw,20.2284
-acs_pair,setup_slack_ns,0.564511
+acs_pair,power_mw,20.2512
+acs_pair,setup_slack_ns,0.596656
 acs_pair,synth_cells,17524
-acs_pair,timed_endpoints,7951
-acs_pair,wire_length_um,774681
+acs_pair,timed_endpoints,7955
+acs_pair,wire_length_um,777375
 acs_pair_111,cell_area_um2,260764
 acs_pair_111,core_area_um2,1.05462e+06
 acs_pair_111,die_area_um2,1.09911e+06
@@ -66,19 +66,19 @@ elias_acs_flush,bench_idle_start_ns,3.18708e+06
 elias_acs_flush,bench_load_end_ns,1.3056e+06
 elias_acs_flush,bench_load_start_ns,919914
 elias_acs_flush,bench_sweep_cycles,528
-elias_acs_flush,cell_area_um2,600013
+elias_acs_flush,cell_area_um2,605329
 elias_acs_flush,core_area_um2,5.88888e+06
 elias_acs_flush,die_area_um2,6.08766e+06
-elias_acs_flush,excepted_endpoints,8040
+elias_acs_flush,excepted_endpoints,8056
 elias_acs_flush,exceptions,10
-elias_acs_flush,hold_slack_ns,0.046349
+elias_acs_flush,hold_slack_ns,0.049931
 elias_acs_flush,max_delays_ns,50
 elias_acs_flush,period_ns,10
-elias_acs_flush,power_mw,86.1255
-elias_acs_flush,setup_slack_ns,1.29552
+elias_acs_flush,power_mw,86.2238
+elias_acs_flush,setup_slack_ns,1.05851
 elias_acs_flush,synth_cells,30921
-elias_acs_flush,timed_endpoints,26052
-elias_acs_flush,wire_length_um,1.824e+06
+elias_acs_flush,timed_endpoints,26060
+elias_acs_flush,wire_length_um,1.82666e+06
 elias_acs_rejects,bench_idle_end_ns,6.91611e+06
 elias_acs_rejects,bench_idle_start_ns,3.18708e+06
 elias_acs_rejects,bench_load_end_ns,1.3056e+06

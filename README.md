@@ -11,6 +11,21 @@ east of it.
 
 ![elias_acs routed](doc/images/elias_acs_route.png)
 
+The flow of both levels places an antenna diode beside every input pin of
+an SRAM or partition, beside every gate that one drives and beside every
+gate on an input port's net, again after the timing repair of global
+routing where one is missing (runs/antenna-1.rst, runs/antenna-2.rst).
+`make check-antennas` runs the kit's antenna deck on the GDS of each level,
+with the memories' own wiring and a driver or diode counted only from the
+metal that joins it. On release 1.2's partition it found a slot-memory
+input at 222.7 against the limit of 200, in every instance, which
+sign-off's check does not see because it reads the memories through their
+abstracts. Both levels and both ECOs below are built again with the
+diodes: the partition's highest ratio is now 200.5, and the top's own nets
+have none at the limit. The partition's views were then written again for the
+wider range of transitions that the new top presents at its pins
+(runs/antenna-3.rst).
+
 The delivered top is release 1.2 with the ingress flush mend, a second ECO
 (`elias_acs_flush`, runs/flush-1.rst and runs/flush-2.rst). Release 1.2's
 write pointer was cleared in the same event that raised the flush request
@@ -19,77 +34,83 @@ the pointer's, dispatch could pop a stale FIFO word after a reset. The
 pointer now has no reset and is cleared only once the same request has been
 seen on two `cap_clk` edges, also when the request rises in the cycle after
 the previous flush ends. The ECO copies the cones of 10 registers into
-release 1.2's routed top (52 cells added, 28 removed, none moved or
-resized, 118 nets rerouted with the other wiring held). `tb/ingress_flush.sh`
+release 1.2's routed top (53 cells added, 28 removed, none moved or
+resized, 117 nets rerouted with the other wiring held, in run antenna-2). `tb/ingress_flush.sh`
 shows stale pops on release 1.2's ingress and on the mend's first version
 (eco/flush.patch at commit 59ab28f, run flush-1), and none on this one. It
-was built and run through sign-off in the working build, and it has not
-been released from a fresh clone.
+was built and run through sign-off in a working build, and it has not been
+released from a fresh clone.
 
 Release 1.2 (commit 9f0e4e3, runs/release-1.2.rst) adds a count of rejected
 frames to the status message header (bits 13:8), made as an ECO on release
 1.1's routed top. The ECO copies the cones of the 12 changed registers from
 the resynthesized patched RTL into release 1.1's final database: 385 cells
-added, 137 removed, none moved or resized, routed with no violation.
+added, 137 removed, none moved or resized, routed with no violation (386
+added in run antenna-2, where the top has the antenna diodes).
 Release 1.1 stays buildable: the release 1.2 build from a fresh clone
 rebuilt release 1.1's partition and top with byte-identical DEF and
-netlists, and `make eco` builds the ECO on them. The ECO's own sign-off
-(signoff/elias_acs_rejects.toml) passes 30 checks, among them equivalence,
+netlists, and `make eco` builds the ECO on them. At the head, make lays out
+release 1.1's design with the antenna diodes, so its layouts differ from
+the release's. In release 1.2 the ECO's own sign-off
+(signoff/elias_acs_rejects.toml) passed 30 checks, among them equivalence,
 the bench on RTL and netlist, timing, electrical, frozen, routing, DRC, LVS,
-IR, record and its planted faults. It is open on its mutant bar (the same
+IR, record and its planted faults. It was open on its mutant bar (the same
 fault of the command as release 1.1) and on its nets-rerouted goal (1146
-against 700).
+against 700). It was not run again on the top with the antenna diodes,
+whose delivered form is the flush ECO on it.
 
-The 111 MHz grade (below) gives SIGNOFF PASS for its partition and
-SIGNOFF OPEN for its top on the same mutant row.
+The 111 MHz grade (below) gave SIGNOFF PASS for its partition and
+SIGNOFF OPEN for its top on the same mutant row, in run grade-3.
 
 The design is **not signed off**. The partition `acs_pair` gives SIGNOFF
 PASS and passes its release bars. The delivered top `elias_acs_flush`
 gives SIGNOFF OPEN on the mutant bar alone, whose row is in
 signoff/pending as a fault of the `signoff` command: its proofs stop at a
 CPU limit that its patience setting does not raise. Every other check of
-the top passes, the ECO's goals and both planted faults included. The project's output comparison
-stands in for the mutant bar. On the delivered top, flat timing closes
-across both levels, and idle power, loop latency, scan shift, the
-four-state check, the flush race, the model check and the layout checks
-pass.
+the top passes, the ECO's goals and both planted faults included. The
+project's output comparison stands in for the mutant bar. On the delivered
+top, flat timing closes across both levels, and idle power, loop latency,
+scan shift, the four-state check, the flush race, the layout checks, the
+GDS antenna check and the model check pass.
 
 ## Targets and results
 
-The figures are from run flush-2 (runs/flush-2.rst): `make signoff` at
-commit 59e1274 in the build folder of run flush-1, which started empty at
-commit ba0147c. Run flush-2 rebuilt only the flush ECO. The partition,
-release 1.1's top and release 1.2's ECO are run flush-1's, with release
-1.2's figures (RTL of commit 64d1a10 and eco/rejects.patch), and the ECO
-script gave release 1.2's ECO database byte for byte as that of commit
-c11fe65 (runs/flush-1.rst). The top's figures are the flush ECO's. The
-picture is the flush ECO's routed top. Excerpts are in runs/flush-2/.
+The figures are from run antenna-3 (runs/antenna-3.rst): `make signoff` at
+commit 223c8bf, whose layouts are those of run antenna-2 (runs/antenna-2.rst).
+Run antenna-2 took the stages of commit 591a58d up to the partition's clock
+tree and built everything after them with the antenna diodes: the
+partition, release 1.1's top, and both ECOs on that top with their own
+scripts and patches. Run antenna-3 wrote the partition's views again with a
+wider transition range and placed the top again with them, which gave the
+same placement byte for byte. The top's figures are the flush ECO's. The
+picture is the flush ECO's routed top. Excerpts are in runs/antenna-3/.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS in release 1.2 | runs/flush-2/acs_pair_signoff.txt, runs/release-1.2/acs_pair_release.txt |
-| `elias_acs_flush` sign-off (the delivered top) | SIGNOFF PASS | OPEN on `mutants` alone (tool, in signoff/pending), 31 checks pass, goals and both planted faults included | runs/flush-2/elias_acs_flush_signoff.txt |
-| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.565 ns; top +1.296 ns | signoff |
-| hold, every corner, both modes | 0 or better | `acs_pair` +0.081 ns; top +0.046 ns | signoff |
-| flat timing across both levels | closes | closes in both modes at both corners on the delivered top: setup +0.565 ns (slow), hold +0.046 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/flush-2/flat_timing.txt |
-| partition timing model | no more than 30 ps optimistic | every row within 30 ps (0.023 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/flush-2/model_check.txt |
-| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/flush-2/loop_latency.txt |
+| `acs_pair` sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | runs/antenna-3/acs_pair_signoff.txt, runs/antenna-3/acs_pair_release.txt |
+| `elias_acs_flush` sign-off (the delivered top) | SIGNOFF PASS | OPEN on `mutants` alone (tool, in signoff/pending), 31 checks pass, goals and both planted faults included | runs/antenna-3/elias_acs_flush_signoff.txt |
+| setup, slow corner, OCV 5%, both modes | 0 or better | `acs_pair` +0.597 ns; top +1.059 ns | signoff |
+| hold, every corner, both modes | 0 or better | `acs_pair` +0.064 ns; top +0.050 ns | signoff |
+| flat timing across both levels | closes | closes in both modes at both corners on the delivered top: setup +0.597 ns (slow), hold +0.050 ns (fast), every bus positive | `scripts/flat_timing.sh`, runs/antenna-3/flat_timing.txt |
+| partition timing model | no more than 30 ps optimistic, pin transitions within the views' range | every row within 30 ps (0.027 ns at most), pin transitions within the views' range | `scripts/model_check.sh`, runs/antenna-3/model_check.txt |
+| loop latency | at most 16, equal for all four | 13 cycles in all four instances, on the RTL and on the final netlists | `scripts/loop_latency.sh`, runs/antenna-3/loop_latency.txt |
 | sweep | at most 540 cycles | 528 | bench figure `sweep_cycles` |
-| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; top 6.7% (1.155 of 17.128 mW), final layouts | `scripts/idle_power.sh`, runs/flush-2/idle_power.txt |
-| static IR drop | 1.5% a level | `acs_pair` 0.086%; top 0.077% | signoff |
+| idle standard-cell power | at most 15% of full load | `acs_pair` 6.5%; top 6.7% (1.147 of 17.179 mW), final layouts | `scripts/idle_power.sh`, runs/antenna-3/idle_power.txt |
+| static IR drop | 1.5% a level | `acs_pair` 0.085%; top 0.081% | signoff |
 | DRC, LVS, routing, antennas | clean | clean at both levels; the top judges the partitions' pins by their antenna values | signoff |
+| antennas on the GDS, with the memories' own wiring | no ratio above 1.1 times the limit | passes at both levels; two partition nets stand at 200.3 (Metal2) and 200.5 (Metal4) against 200, in every instance; the top's own nets have none at the limit | `make check-antennas`, runs/antenna-3/antennas.txt |
 | die area | the specification's outline | `acs_pair` 1,099,113 um2; `elias_acs` 6,087,660 um2, both within the goals | signoff goals |
 | partition aspect | about 1.3 | 1.302 (900 x 1171.8 um core) | floorplan check |
-| partition utilization | 52% | 55.2% routed (cells over the core left free by the memories and halos) | layout check |
+| partition utilization | 52% | 56.0% routed (cells over the core left free by the memories and halos) | layout check |
 | top aspect | about 4 | 4.009 (4940.16 x 1232.28 um) | floorplan check |
 | channels | at most 40 um | 39.84 um | floorplan check |
-| cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,300 placed | signoff |
-| cells, `elias_acs` own | about 15,000 | 30,921 after synthesis, 33,130 placed (release 1.1's top 30,696 and 32,858; the specification, RTL, gives the causes) | signoff |
-| scan chains | every chain shifts | 2 partition and 15 top chains pass on the delivered top; longest 643 flops | `scripts/scan_shift.sh`, runs/flush-2/scan_top.txt |
-| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/flush-2/layout.txt |
-| flush ECO | cells added, removed, moved, resized and nets rerouted within the goals (64, 45, 0, 0, 170) | 52, 28, 0, 0, 118 | runs/flush-2.rst |
-| ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 | runs/release-1.2.rst, runs/rejects-2.rst |
-| flush race | no stale beat between a reset's assertion and the flush | 516 cases pass (single resets, and resets in the cycle after a flush ends), with the request's crossing one `core_clk` edge late or not; the mend's first version fails 10, release 1.2's ingress 324 | `tb/ingress_flush.sh`, runs/flush-2/ingress_flush.txt |
+| cells, `acs_pair` | about 15,000 | 17,524 after synthesis, 19,993 placed, 811 of them antenna diodes (119 in release 1.2) | signoff |
+| cells, `elias_acs` own | about 15,000 | 30,921 after synthesis, 34,128 placed, 1,332 of them antenna diodes (277 in release 1.2; release 1.1's top 30,696 and 32,858; the specification, RTL, gives the causes) | signoff |
+| scan chains | every chain shifts | 2 partition and 15 top chains pass on the delivered top; longest 643 flops | `scripts/scan_shift.sh`, runs/antenna-3/scan_top.txt |
+| partial sums on TopMetal2 | over the partitions | all 164 crossing bits | `make check-layout`, runs/antenna-3/layout.txt |
+| flush ECO | cells added, removed, moved, resized and nets rerouted within the goals (64, 45, 0, 0, 170) | 53, 28, 0, 0, 117 | runs/antenna-2.rst |
+| ECO (release 1.2) | cells added, removed, moved, resized within the goals; nets rerouted at most 700 | 385, 137, 0, 0; nets rerouted 1146 (release 1.2) | runs/release-1.2.rst, runs/rejects-2.rst |
+| flush race | no stale beat between a reset's assertion and the flush | 516 cases pass (single resets, and resets in the cycle after a flush ends), with the request's crossing one `core_clk` edge late or not; the mend's first version fails 10, release 1.2's ingress 324 | `tb/ingress_flush.sh`, runs/antenna-3/ingress_flush.txt, runs/flush-2.rst |
 | separation | colliding messages decoded | 331 of 400 beamformed, 3 on any single antenna | runs/model_separation.rst |
 
 ## The 111 MHz grade
@@ -97,9 +118,10 @@ picture is the flush ECO's routed top. Excerpts are in runs/flush-2/.
 A second speed grade runs `core_clk` at 9.0 ns (111 MHz) with the
 delivered top's sources, so its function, loop latency and sweep are those
 of the 100 MHz design. Its figures below are of run grade-3, which was
-built from release 1.2's sources before the flush mend. The grade's top is
-now synthesized from the mended copy, and it has not been built or signed
-off with it.
+built from release 1.2's sources before the flush mend and before the
+antenna diodes at the blocks' pins. The grade's top is now synthesized from
+the mended copy and laid out with those diodes, and it has not been built
+or signed off so.
 
 Both levels are implemented again from synthesis in the flow variant
 `g111` (`make signoff-111`, `make handoff-111`), with the same outlines,
@@ -164,13 +186,15 @@ LVS, antennas and electrical checks of both levels; the partition's
 sign-off and release bars; the project's own scripts for scan shift, loop
 latency (RTL and netlists), idle power, flat timing with bus slack by bus,
 the model check, the mutant output comparison, the floorplan, layout and
-partial-sum layer checks; hand-off views (`make handoff`, which fails on an
+partial-sum layer checks; the antenna diodes at every hardened block's
+pins and the GDS antenna check of both levels (`make check-antennas`, seen
+to fail on release 1.2's partition); hand-off views (`make handoff`, which fails on an
 abstract without antenna values); the release 1.2 ECO stage, its patch,
 test case `rejects`, sign-off configuration and release build from a fresh
 clone, with the output comparison of its mutant survivors; the flush ECO
 (its patch eco/flush.patch, stage, sign-off configuration with goals and
 two planted faults, and the unit bench `tb/ingress_flush.sh` of the race,
-seen to fail on release 1.2's ingress and on the mend's first version); CI (18 steps in 8:06 on a clean clone of 59e1274 with an empty HOME).
+seen to fail on release 1.2's ingress and on the mend's first version); CI (18 steps in 8:52 on a clean clone of 223c8bf with an empty HOME).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst). The delivered top
@@ -179,12 +203,12 @@ adds eco/rejects.patch and eco/flush.patch to it.
 Open, listed in signoff/pending:
 
 - `elias_acs_flush:mutants` (a fault of the command) on the delivered top:
-  25 of 30 caught against a bar of 26. Run again in runs flush-1 and
-  flush-2, signoff 1.6d proved survivor 3 of release 1.2's draw equivalent,
-  and the proofs of the other five still stop at its CPU limit.
+  25 of 30 caught against a bar of 26. Run again in runs flush-1, flush-2,
+  antenna-2 and antenna-3, signoff 1.6d proved survivor 3 of release 1.2's draw
+  equivalent, and the proofs of the other five still stop at its CPU limit.
   `scripts/mutant_compare.sh` finds every top output of the five survivors
   and two surviving control mutants equal to the unmutated design's in all
-  420 runs (runs/flush-2/mutant_compare.txt).
+  420 runs (runs/antenna-3/mutant_compare.txt).
 - `elias_acs:mutants` (a fault of the command): 24 of 30 caught against a
   bar of 26. The proof of each survivor stops at 20 s of CPU, and
   `patience = 4` left that limit unchanged, with signoff 1.6d as before
@@ -221,7 +245,7 @@ configuration (`--release`) fail on its two open rows, since nothing may be
 open there. The delivered top has not been released from a fresh clone,
 and `signoff run --release` was not run on `elias_acs_flush`; it would fail
 on its mutant row. The 111 MHz grade has not been built with the flush
-mend.
+mend or the antenna diodes.
 
 Other known limits:
 
@@ -230,14 +254,18 @@ Other known limits:
   transition that any instance sees.
 - The antenna gate and diffusion areas of the partition's pins carry no
   layer, so a diode or driver that a pin reaches through Metal4 or Metal5
-  is counted at Metal3 too (18 inputs and 55 outputs).
+  is counted at Metal3 too (18 inputs and 55 outputs in release 1.2's
+  partition).
 - DRC density was not checked by signoff (its note); no fill for metal
   density is inserted beyond the flow's own. The kit's extra DRC rules are
   left out of the top's sign-off, as at a release of its size; route-8 ran
   three of the six decks with no marker.
-- The kit's stricter antenna deck, which also judges diodes that only a
-  higher metal joins, was not run on either GDS; sign-off's antenna check
-  passes.
+- Sign-off's antenna check reads the SRAMs through their abstracts, so it
+  does not see their own wiring; `make check-antennas` stands in on the
+  GDS. There, two partition nets of standard cells alone stand at 200.3
+  (Metal2) and 200.5 (Metal4) against the limit of 200, in every instance,
+  within the check's allowance of 1.1 times the limit. check_antennas
+  passes them, so the flow's repair leaves them.
 - The mutant runs start from all ones, not from random states.
 - Release 1.1's testbench drives its resets low from time zero, so from a
   random start a partition whose clock gate starts closed keeps random
@@ -255,7 +283,8 @@ Other known limits:
 
 A clone of the repository carries no tags, so each release is named by its
 commit; the tag is only a convenience. The delivered top, release 1.2 with
-the flush ECO, is not yet a release (run flush-2 in the working build).
+the flush ECO and the antenna diodes, is not yet a release (run antenna-3
+in a working build).
 
 Release 1.2 is commit 9f0e4e3 (tag `v1.2`), with its record in
 runs/release-1.2.rst. A fresh clone of that commit with an empty build
@@ -293,7 +322,7 @@ reports an error.
 | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | both | slow, typical, fast |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | both | `func`, `shift` |
 
-The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are its ECO's. At the head, `make handoff` writes the flush ECO's top views, which run flush-2 built in the working build.
+The files of release 1.2 were built from a fresh clone of its commit (runs/release-1.2.rst); the top's are its ECO's. At the head, `make handoff` writes the flush ECO's top views with the antenna diodes, which runs antenna-2 and antenna-3 built in a working build.
 
 ## Tools
 
@@ -315,7 +344,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
 | `make handoff-111` | the grade's views in build/handoff-111, under the release's file names |
 | `make check-layout-111`, `make bus-report-111` | the layout checks and the bus report on the grade's final layouts |
-| `make check-antennas` | the kit's antenna deck on both levels' GDS, with a driver or diode protecting a gate only from the metal that joins it (scripts/antenna_strict.sh, about 6 minutes for the partition on 4 threads); part of `make signoff` |
+| `make check-antennas` | the kit's antenna deck on both levels' GDS, with a driver or diode protecting a gate only from the metal that joins it (scripts/antenna_strict.sh, about 4 minutes for the partition and 11 for the top on 4 threads); part of `make signoff` |
 | `make bus-report` | the routed length, layers, repeaters and registers of every bus between the top and its partitions, in build/bus_lengths.txt |
 | `make place check-floorplan` | both levels through placement, and the floorplan check |
 | `tb/regress.sh 2` or `tb/regress.sh 1` | the bench runs of both levels in one build, with the gate-rule checks bound in (`long` adds the largest configuration) |
