@@ -194,7 +194,7 @@ test case `rejects`, sign-off configuration and release build from a fresh
 clone, with the output comparison of its mutant survivors; the flush ECO
 (its patch eco/flush.patch, stage, sign-off configuration with goals and
 two planted faults, and the unit bench `tb/ingress_flush.sh` of the race,
-seen to fail on release 1.2's ingress and on the mend's first version); CI (18 steps in 8:52 on a clean clone of 223c8bf with an empty HOME).
+seen to fail on release 1.2's ingress and on the mend's first version); CI (18 steps in 8:33 on a clean clone of 60de446 with an empty HOME; 8:52 on 223c8bf).
 
 RTL: frozen at df56179 and changed at 64d1a10 for the idle power report and
 review findings R3-1, R3-4 and R3-8 (runs/route-2.rst). The delivered top
@@ -338,7 +338,7 @@ Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | the test command: model checks, signoff's lock, design, bench, coverage and mutants at both levels, the delivered top's bench and the flush race, both multiplier builds with the largest configuration, the partition through detailed placement with its floorplan check, and signoff's early checks of both levels |
 | `make route` | both levels to GDS, with the partition's views and the top's hold repair (release 1.1) |
 | `make eco` | the release 1.2 ECO on release 1.1's top (eco/rejects.patch applied to build/eco/rejects; with `ECO_ROUTE=held` its touched nets are routed with every other net's wiring held, runs/rejects-2.rst), then the flush ECO on it (eco/flush.patch on build/eco/flush, always routed held); both run flow/scripts/eco_function.tcl |
-| `make signoff` | `make route` and `make eco`, then signoff of the partition and of the delivered top, the project's own checks on that top, the hand-off and the model check (scripts/signoff.sh; `SIGNOFF_RECORD=1` records the figures); outside CI |
+| `make signoff` | `make route` and `make eco`, then signoff of the partition and of the delivered top, the project's own checks on that top, the GDS antenna check of both levels, the hand-off and the model check (scripts/signoff.sh; `SIGNOFF_RECORD=1` records the figures); outside CI |
 | `make handoff` | GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode of both levels, in build/handoff; the top's from the flush ECO |
 | `tb/ingress_flush.sh FILE` | the flush race on an ingress source, with single resets and with resets in the cycle after a flush ends, the request's crossing one `core_clk` edge late and not |
 | `make signoff-111` | the 111 MHz grade: both levels from synthesis at 9.0 ns (`make route-111`), sign-off of `acs_pair_111` and `elias_acs_111`, the own checks on the grade and its hand-off (scripts/signoff_111.sh; `SIGNOFF_RECORD=1` records a configuration's first figures); outside CI |
